@@ -1,0 +1,147 @@
+margao-etm design review
+========================
+
+The plan was reviewed against the requirements before design work started,
+and again later by reading the plan and the requirements alone. Each finding
+below has its failing case, its severity, the change made to the design (or
+the reason for none) and the test or run that covers it. Runs of the
+top-level testbench are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The requantizer added the half LSB twice. With c = (2, -2, 2, -1) and
+       the input held at 10.0, a loop with a pre-added half and errors reset
+       to zero gives 10, 11, 10, 11, ... (mean 10.5) where round half up gives
+       10 every sample.
+     - high
+     - No pre-add. The truncating loop is the round-half-up quantizer with
+       state e = rounding error + 1/2; the error registers reset to 1024.
+     - ``test=reset_core`` (constant requantizer input after reset, codes
+       bit-exact from the first sample); the model's own check of mean code
+       against input.
+   * - R2
+     - A delay of 511 read a word in the edge at which it was overwritten when
+       D mod 4 moved the read edge.
+     - high
+     - Reads at a fixed phase (4j + 17 + 4M, latest 4j + 525 against the
+       rewrite at 4j + 528); D mod 4 comes from the 8-sample unpacking window.
+     - ``test=align`` at D = 0, 1, 3, 4, 255, 511; the assertion in the own
+       model of ``fakeregfile_128x64`` that no address is read at the edge it
+       is written.
+   * - R3
+     - The plan's stage table summed to L = 30 while the text stated 34, so
+       an I/Q path built from one figure is off at every D.
+     - medium
+     - The specification lists the register at each edge (L = 32); the I/Q
+       route stages are derived from the same figure.
+     - Every data run measures L from the outputs (FIGURE
+       envelope_latency_cycles) and checks I/Q at the same L.
+   * - R4
+     - Gain compensation 2/K saturated legal inputs: (0x7FFF, 0x7FFF) gave
+       92,680 and clipped to 65,535.
+     - medium
+     - Compensation sqrt(2)/K; only (-32768, -32768) reaches the clip.
+     - ``test=extremes`` (full-scale corners and \|z\| just above 1); the
+       model's own corner check.
+   * - R5
+     - FD coefficients changed one write at a time pass through an all-zero
+       set for about 20 cycles.
+     - medium
+     - Pending set applied by COMMIT at a frame boundary.
+     - ``test=commit`` and ``test=delay_change``, bit-exact with the commit
+       edge of the specification.
+   * - R6
+     - A short ``rst_n`` let an access get ERROR and still execute after the
+       reset.
+     - medium
+     - The core acts on a request only after seeing it low once after reset;
+       the slave's core-in-reset flag is set asynchronously; COMMIT names a
+       bank number.
+     - ``test=reset_core`` (pulses of 1 to 4 cycles at each phase of an
+       outstanding COMMIT, table read and table write).
+   * - R7
+     - After a short ``hresetn`` the first request completed on the killed
+       request's stale acknowledge.
+     - medium
+     - The slave starts no request until the synchronized acknowledge has been
+       low for 40 ``hclk`` cycles, longer than the core's worst 73.9 ns.
+     - ``test=reset_bus`` (pulses during an outstanding read, then
+       back-to-back reads each checked against its own address).
+   * - R8
+     - The kit's ``fakeram7_256x32`` model ORs writes and clears the array on
+       an unknown address.
+     - medium
+     - Own models of both macro kinds; SRAM enables qualified by the fill bit.
+     - ``test=rewrite`` (every table word rewritten after a swap); the
+       four-state Icarus run after reset.
+   * - R9
+     - The slew register started at zero, so with FLOOR = 8.0 and SLEW = 0.25
+       the output took 32 samples to reach the floor.
+     - medium
+     - The slew register resets to FLOOR and loads it while its fill bit is
+       low.
+     - ``test=extremes`` (high FLOOR and small SLEW after a start).
+   * - R10
+     - A clock gate on each SRAM clock drives one 25 fF pin, unbuffered, with
+       about 300 ps of slew and 145 ps of unbalanced delay.
+     - medium
+     - SRAM clocks are never gated and hang on the register tree.
+     - Sign-off timing (electrical, clocks) on the routed database.
+   * - R11
+     - The ceiling of 100,000 cells in the limits lets a netlist of 150,000
+       cells pass the size check.
+     - medium
+     - None: the figure is a ceiling. The planned size is held by the own
+       cell count against 50,000 placed cells and by ``FD_TAPS``.
+     - Own cell count in the run records at each synthesis.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A live change of D with a selectable 0 to 3 stage delay after the
+       unpacking register: going from D = 4 to D = 3 leaves three outputs
+       delayed by neither value, whatever the switching edge.
+     - high
+     - The selectable stages were replaced by an 8-sample window, and a change
+       reads the word before the next one with the new M in a free read slot,
+       so the window holds two new words at once and the output switches at
+       one edge.
+     - ``test=delay_change`` (4 to 3, 3 to 4, 0 to 511, 511 to 0).
+   * - S2
+     - An AHB write whose address phase ends in the first cycles after
+       ``hresetn`` rises is lost while the slave is still held by its reset
+       synchronizer, and answered OKAY.
+     - high
+     - The address-phase register has no reset and samples the bus also
+       during the release; ``hreadyout`` is held low for that data phase.
+     - ``test=reset_bus`` (an access in the first cycle after the rise, with
+       ``hready`` driven as a fabric would).
+   * - S3
+     - The asynchronously asserted reset indications reached synchronous
+       logic directly in both domains, so one flop could reset an edge before
+       another.
+     - medium
+     - Each reset synchronizer is followed by two more flops on its clock
+       before any synchronous logic uses it.
+     - Sign-off crossings (reset scheme) on the final netlist.

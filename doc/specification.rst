@@ -1,0 +1,609 @@
+margao-etm specification
+========================
+
+margao-etm is the envelope tracking modulator of one 5G transmit chain. It
+takes the transmit I/Q stream from the digital front end, computes its
+envelope, shapes it through a programmable table, interpolates it to twice the
+sample rate and turns it into two 5-bit codes per cycle. Each code is
+expanded into 31 unit switch-stage enables for the supply modulator. The same
+I/Q stream leaves towards the RF DAC path, delayed by the envelope latency plus
+a programmed number of samples, so that envelope and RF meet at the power
+amplifier.
+
+The block is one flat ASAP7 hard macro, ``margao_etm``, clocked at 1.1 GHz
+(``clk``) with an AHB-Lite slave on the 400 MHz fabric clock (``hclk``). What
+is seen at the ports and registers is specified in the interface description;
+this document gives the arithmetic, the pipeline, the memories, the floorplan
+and the clocking.
+
+Number formats
+--------------
+
+Fixed-point formats are written Qm.f for signed and Um.f for unsigned values,
+with m integer bits (sign included for Q) and f fraction bits. Every
+requantization rounds half up, that is ``(v + 2^(s-1)) >> s`` with an
+arithmetic right shift. Every right shift in this document is arithmetic
+(floor), and every clamp is inclusive.
+
+.. list-table:: Formats at the unit boundaries
+   :header-rows: 1
+
+   * - boundary
+     - signal
+     - format
+     - range
+   * - input register
+     - I, Q
+     - Q1.15 (16 bits)
+     - -32768 to 32767
+   * - CORDIC internal
+     - x, y
+     - signed 22 bits, 4 fraction guard bits
+     - -2^21 to 2^21 - 1
+   * - CORDIC output
+     - magnitude
+     - U16 (65,535 is \|z\| = sqrt(2))
+     - 0 to 65535
+   * - shaper output, halfband input
+     - y
+     - U5.11 (16 bits)
+     - 0 to 65535
+   * - halfband output, fractional-delay input
+     - z0, z1
+     - signed 18 bits, 11 fraction bits
+     - -33661 to 99196
+   * - fractional-delay coefficient
+     - f[t]
+     - Q2.14 (16 bits, 0x4000 is 1.0)
+     - -32768 to 32767
+   * - requantizer input
+     - x0, x1
+     - U5.11 (16 bits)
+     - 6141 to 57347
+   * - requantizer error state
+     - e
+     - U0.11
+     - 0 to 2047
+   * - codes
+     - c0, c1
+     - unsigned 5 bits
+     - 0 to 31
+
+Datapath
+--------
+
+One complex sample enters per cycle. The envelope path produces two codes per
+cycle, the earlier one (index 0) and the later one (index 1). In every formula
+below, ``n`` is the sample index, counted from the first sample after the
+datapath starts, and a sample with a negative index is zero.
+
+Input
+~~~~~
+
+The input register captures ``tx_i``, ``tx_q`` and ``tx_valid`` on every edge.
+While ``tx_valid`` is low, I and Q are captured as zero. The envelope path
+always runs, so a gap in the valid stream is processed as a zero sample.
+
+CORDIC magnitude
+~~~~~~~~~~~~~~~~
+
+The CORDIC follows the vectoring mode of the pipelined CORDIC arithmetic unit
+in *The Regularized Fast Hartley Transform*, chapter "The CORDIC arithmetic
+unit", and its guard-bit analysis in the section on accuracy considerations.
+
+1. Fold to the first quadrant: ``x = |I| << 4`` and ``y = |Q| << 4`` in signed
+   22 bits. The magnitude of -32768 is 32768, which fits.
+2. Sixteen vectoring iterations, ``i = 0`` to ``15``, two per register stage.
+   If ``y >= 0`` then ``x' = x + (y >> i)`` and ``y' = y - (x >> i)``,
+   otherwise ``x' = x - (y >> i)`` and ``y' = y + (x >> i)``. Both updates use
+   the values before the iteration. The angle is not computed.
+3. Gain compensation by sqrt(2)/K, K = 1.6467602579 being the gain of 16
+   iterations, scaled so that \|z\| = sqrt(2) maps to 65,535. The factor is
+   written in canonical signed digits as
+   1 - 2^-3 - 2^-6 - 2^-11 - 2^-13 + 2^-17, that is the integer
+   C = 112561 over 2^17:
+   ``magnitude = min((x * 112561 + 2^20) >> 21, 65535)``.
+
+Guard bits. The fold gives at most 2^15 x 16 = 2^19. The CORDIC gain K and the
+first-quadrant factor sqrt(2) give at most 2.33 times that, 1,221,000, below
+2^21, so two integer guard bits above the 17-bit magnitude and the sign bit
+suffice and no iteration overflows. The four fraction guard bits keep the
+accumulated truncation of 16 shifted adds below one output LSB, since each
+iteration loses at most one sixteenth of an input LSB in each of x and y.
+The factor C differs from 65535 / (sqrt(2) x 32768 x K) by 5e-8. The
+largest input, (-32768, -32768), gives exactly 65,535, and (32767, 32767)
+gives 65,533, so no input reaches the clip; it stays as a guard against an
+overflow of the rounding. Full-scale (32767, 0) gives 46,339.
+
+Shaper
+~~~~~~
+
+The magnitude addresses the active bank of the shaping table. The table has
+256 words; word ``a`` holds the value in bits 15:0 (U5.11) and the slope in
+bits 31:16 (signed 16 bits, in value LSB per 256 magnitude LSB).
+
+1. ``a = magnitude[15:8]``, ``f = magnitude[7:0]``.
+2. ``p = slope[a] * f``, signed.
+3. ``t = clamp(value[a] + ((p + 128) >> 8), 0, 65535)``, the saturation at the
+   shaping output.
+4. Trough floor: ``t = max(t, FLOOR)``.
+5. Slew limit on the previous output: ``y[n] = y[n-1] + clamp(t - y[n-1],
+   -SLEW, SLEW)``. Before the first sample, ``y[-1]`` is the FLOOR that is in
+   force (the slew register is loaded with FLOOR while the fill bit is low).
+
+Because both t and y[n-1] lie in 0 to 65535, y[n] does too. SLEW = 0 holds the
+output at its start value.
+
+Halfband interpolator
+~~~~~~~~~~~~~~~~~~~~~
+
+A 23-tap halfband filter interpolates by two. Its centre tap is one half and
+its other nonzero taps are at odd distances from the centre, so in polyphase
+form the later phase is a pure delay and the earlier phase is a 12-tap
+symmetric filter. With gain two for the interpolation, per cycle ``n``:
+
+``z0[n] = (sum over k = 0..5 of G[k] x (y[n-5+k] + y[n-6-k]) + 2^15) >> 16``
+
+``z1[n] = y[n-5]``
+
+.. list-table:: Halfband coefficients of the earlier phase (over 2^16)
+   :header-rows: 1
+
+   * - k
+     - taps
+     - G[k]
+     - canonical signed digits
+   * - 0
+     - y[n-5], y[n-6]
+     - 41342
+     - 2^15 + 2^13 + 2^9 - 2^7 - 2^1
+   * - 1
+     - y[n-4], y[n-7]
+     - -12580
+     - -(2^14 - 2^12 + 2^8 + 2^5 + 2^2)
+   * - 2
+     - y[n-3], y[n-8]
+     - 6418
+     - 2^13 - 2^11 + 2^8 + 2^4 + 2^1
+   * - 3
+     - y[n-2], y[n-9]
+     - -3370
+     - -(2^12 - 2^10 + 2^8 + 2^5 + 2^3 + 2^1)
+   * - 4
+     - y[n-1], y[n-10]
+     - 1839
+     - 2^11 - 2^8 + 2^6 - 2^4 - 2^0
+   * - 5
+     - y[n], y[n-11]
+     - -881
+     - -(2^10 - 2^7 - 2^4 + 2^0)
+
+The coefficients sum to 32,768, so the earlier phase has a DC gain of exactly
+one. They were fitted for a passband edge of 0.2 and a stopband edge of 0.3 of
+the output rate, where the filter has 0.6% ripple and 44.8 dB of rejection.
+
+Guard bits. A pre-added pair is 17 bits unsigned. The positive coefficients
+sum to 49,599 and the negative ones to -16,831, so the accumulator lies
+between -16,831 x 131,070 and 49,599 x 131,070, within a signed 34-bit word.
+After rounding, z0 lies between -33,661 and 99,196, which needs a signed 18-bit
+word; overshoot of the halfband on steep envelope edges is kept, not clipped.
+
+Fractional-delay filter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The halfband output forms one stream at twice the sample rate,
+``u[2n] = z0[n]`` and ``u[2n+1] = z1[n]``. A ``FD_TAPS``-tap FIR with
+programmable coefficients f[0] to f[FD_TAPS-1] (Q2.14) filters it, with the
+same set on both phases:
+
+``w[m] = sum over t = 0..FD_TAPS-1 of f[t] x u[m-t]``
+
+``x0[n] = clamp((w[2n] + 2^13) >> 14, 6141, 57347)`` and
+``x1[n] = clamp((w[2n+1] + 2^13) >> 14, 6141, 57347)``.
+
+Products are 34 bits and their sum at most 37 bits. The clamp limits the
+output to the requantizer's no-overload range (below), since programmed
+coefficients can overshoot. The default set is f[0] = 0x4000 and zero
+elsewhere. ``FD_TAPS`` is 4 (range 2 to 6); the section on size gives the
+reason.
+
+Requantizer
+~~~~~~~~~~~
+
+A fourth-order error-feedback requantizer turns each U5.11 sample into a 5-bit
+code. Its noise transfer function is ``1 - sum c[i] z^-i`` with
+``c = (2, -2, 2, -1)``:
+
+``NTF(z) = 1 - 2 z^-1 + 2 z^-2 - 2 z^-3 + z^-4 = (1 - z^-1)^2 (1 + z^-2)``
+
+Every coefficient is a signed power of two and they sum to 1. The set gives a
+double zero at DC and a pair at a quarter of the code rate. The binomial set
+(1 - z^-1)^4 would need a coefficient of 6 and would shrink the no-overload
+range from 25 codes to 17, since that range is 32 minus the sum of the
+coefficients' magnitudes.
+
+The quantizer truncates. With coefficients that sum to 1 this is exactly the
+round-half-up error-feedback quantizer, whose state e is the rounding error
+plus one half, so the four error registers reset to 1024 (one half). Per cycle,
+with the state ``(a1, a2, a3, a4)`` holding the last four errors, latest
+first:
+
+``v0 = x0 + 2 a1 - 2 a2 + 2 a3 - a4``, ``c0 = v0 >> 11``, ``e0 = v0 mod 2048``
+
+``v1 = x1 + 2 e0 - 2 a1 + 2 a2 - a3``, ``c1 = v1 >> 11``, ``e1 = v1 mod 2048``
+
+and the state becomes ``(e1, e0, a1, a2)``. Since the coefficients are
+integers, each error is exactly the low 11 bits of its sum, and only those
+bits are in the loop. The bracket ``x1 - 2 a1 + 2 a2 - a3`` is formed beside
+the first sum, so the loop is one five-input and one two-input 11-bit
+addition. The codes are formed one cycle later from the registered errors.
+
+No-overload range. With every error between 0 and 2047, v0 and v1 lie between
+``x - 3 x 2047`` and ``x + 4 x 2047``. For the code to stay within 0 to 31
+without clipping inside the loop, x must lie between 6141 and 57347, which is
+2.9985 to 28.0015 codes. The fractional-delay clamp holds x there.
+
+Data-weighted averaging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rotation pointer p (0 to 30, reset 0) selects where each code's thermometer
+starts among the 31 unit stages:
+
+``mask0 = rotate_left(2^c0 - 1, p)``, ``p1 = (p + c0) mod 31``,
+``mask1 = rotate_left(2^c1 - 1, p1)``, ``p' = (p1 + c1) mod 31``
+
+where rotate_left works on 31 bits. ``sm_enable[30:0]`` carries mask0 and
+``sm_enable[61:31]`` mask1. A code of 31 turns every stage on and leaves the
+pointer where it was.
+
+Pipeline and latency
+--------------------
+
+The envelope latency L counts clock edges from the input register to the
+``sm_enable`` register: the sample captured by the input register at edge n
+leaves as codes in the ``sm_enable`` register at edge n + L. L = 32. The table
+lists the register stage that captures at each edge; 33 stages span 32 edges.
+
+.. list-table:: Envelope pipeline
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - register
+   * - 0
+     - ``etm_input``
+     - input register (I, Q, valid)
+   * - 1
+     - ``etm_cordic``
+     - fold
+   * - 2 to 9
+     - ``etm_cordic``
+     - iterations 0-1, 2-3, ... 14-15
+   * - 10
+     - ``etm_cordic``
+     - gain compensation, partial sums
+   * - 11
+     - ``etm_cordic``
+     - magnitude, rounded and clipped
+   * - 12
+     - ``etm_shaper``
+     - table address (inside the SRAM)
+   * - 13
+     - ``etm_shaper``
+     - value and slope from the active bank, fraction
+   * - 14
+     - ``etm_shaper``
+     - product slope x fraction
+   * - 15
+     - ``etm_shaper``
+     - interpolated, clipped and floored target (reads FLOOR)
+   * - 16
+     - ``etm_shaper``
+     - slew register y (reads SLEW, and FLOOR while the fill bit is low)
+   * - 17
+     - ``etm_shaper``
+     - route stage towards the filters (retiming stage)
+   * - 18
+     - ``etm_halfband``
+     - tap line y[n] to y[n-11]
+   * - 19
+     - ``etm_halfband``
+     - pre-added pairs
+   * - 20
+     - ``etm_halfband``
+     - partial sums
+   * - 21
+     - ``etm_halfband``
+     - z0, z1
+   * - 22
+     - ``etm_fracdelay``
+     - history of u
+   * - 23
+     - ``etm_fracdelay``
+     - partial products (reads the coefficients)
+   * - 24
+     - ``etm_fracdelay``
+     - products (retiming stage)
+   * - 25
+     - ``etm_fracdelay``
+     - tap sums
+   * - 26
+     - ``etm_fracdelay``
+     - x0, x1, rounded and clamped
+   * - 27
+     - ``etm_requantizer``
+     - input register
+   * - 28
+     - ``etm_requantizer``
+     - error state (the modulator loop)
+   * - 29
+     - ``etm_requantizer``
+     - codes c0, c1
+   * - 30
+     - ``etm_dwa``
+     - pointer (the pointer loop), codes
+   * - 31
+     - ``etm_dwa``
+     - rotated masks
+   * - 32
+     - ``etm_dwa``
+     - ``sm_enable``
+
+The table of the plan held 31 stages (L = 30). Two retiming stages are added:
+the route stage at edge 17, which carries the shaper output from the table
+banks in the north towards the filters, and the product stage at edge 24,
+which splits the fractional-delay multipliers. L = 32 leaves two edges below
+the limit of 34 and four below the ceiling of 36.
+
+The latency is structural. No handshake or counter phase changes it, so it is
+the same after every reset and every restart.
+
+Fill bit and start-up
+~~~~~~~~~~~~~~~~~~~~~
+
+A fill bit travels beside the pipeline, one register per stage. It is cleared
+by the datapath reset and a one enters at the input register on every edge out
+of reset. Where the fill bit of a stage is low, that stage substitutes:
+
+- the shaper's slew register loads FLOOR (edge 16);
+- the halfband tap line shifts in zero (edge 18);
+- the fractional-delay history shifts in zero (edge 22);
+- the requantizer input is zero (edge 27), which leaves every error at 1024;
+- the table read enable is low (edge 12), so no unknown address reaches an
+  enabled SRAM;
+- the ``sm_enable`` register loads zero (edge 32).
+
+Stateful registers reset to defined values: halfband and fractional-delay taps
+and the DWA pointer to zero, the requantizer errors to 1024, the slew register
+to FLOOR. Pure pipeline registers have no reset. The sample captured at the
+first edge out of reset is therefore processed at latency L and matches the
+model started from these values.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+FLOOR, SLEW, DELAY and the fractional-delay coefficients are written to a
+pending set and applied together by COMMIT, which also names the active table
+bank. COMMIT and ENABLE take effect at a frame boundary, every 64 clock edges
+of the core, so that a change lands on a cycle that can be known in advance.
+
+The datapath's edges are numbered from its start: datapath edge 0 is the edge
+at which the input register captures the first sample. A change applied at a
+frame boundary is seen by every register stage that captures at datapath edge
+64m or later (m = 1, 2, ...), and by none before. For a sample captured at
+input edge n, a unit therefore reads the new value when n plus the edge of the
+stage that reads it (table above) is at least 64m. The active bank is read at
+edge 12, FLOOR at edges 15 and 16, SLEW at edge 16, the coefficients at edge
+23, and DELAY as the I/Q delay section gives.
+
+The core's frame counter starts when the core leaves reset. Core edge 0 is the
+first clock edge at which the core's synchronous logic is out of reset, and
+the frame boundaries are core edges 0, 64, 128 and so on. A COMMIT or ENABLE
+that the core receives before core edge 64k is applied at 64k. The datapath
+starts one edge after a boundary: after ``rst_n`` (ENABLE resets to 1) at core
+edge 1, and after an ENABLE written 1 at core edge 64k + 1. Datapath edge e is
+therefore core edge 64k + 1 + e, and datapath edges 64m are again one edge
+after a boundary.
+
+ENABLE written 0 and applied at boundary 64k resets the datapath at core edge
+64k + 1, so that the outputs carry the safe code (every ``sm_enable`` and
+``dac_*`` bit low) from that edge. The datapath clock stops two edges later.
+
+Reset
+~~~~~
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in their own domain. The synchronizer's output is
+then passed through two more flip-flops on the same clock before any
+synchronous logic uses it, so both edges of the reset are synchronous to that
+logic. With ``rst_n`` rising clear of a clock edge, core edge 0 is the fifth
+rising edge of ``clk`` after the rise.
+
+I/Q delay
+---------
+
+The I/Q stream (I, Q and valid, 33 bits a sample) is delayed by exactly L + D
+edges, D = 0 to 511 being the programmed DELAY. The sample captured by the
+input register at edge n appears on ``dac_i``, ``dac_q`` and ``dac_valid`` at
+edge n + 32 + D. While ``dac_valid`` is low, ``dac_i`` and ``dac_q`` are zero.
+
+The delay splits into a word offset M = D div 4 (0 to 127) and a sample
+offset r = D mod 4. Edges below count from the input register of sample n.
+
+.. list-table:: I/Q delay schedule
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - n + 1 to n + 11
+     - plain pipeline stages along the west-to-east route
+   * - n + 12
+     - packing register slot n mod 4 captures the sample
+   * - 4j + 16
+     - word j (samples 4j to 4j + 3) is written at address j mod 128
+   * - 4j + 17 + 4M
+     - word j is read (normal read slot, edges 1 mod 4)
+   * - 4j + 18 + 4M
+     - the word enters the unpacking window; the previous word moves to its
+       second half
+   * - n + 19 + D
+     - the output select register captures sample n from the 8-sample window
+   * - n + 20 to n + 32
+     - plain pipeline stages; the last is the ``dac_*`` output register
+
+Word j is rewritten at edge 4j + 528, and the latest read of it (M = 127) is
+at 4j + 525, so no address is ever read in the edge at which it is written.
+The window holds the last two words read. At an output-select edge e the
+wanted sample lies at window position ``4 + ((e + 1) mod 4) - r``, counted from
+the first sample of the older word, which is 1 to 7.
+
+The I/Q data words hold four samples of 16 bits, so the valid bits live in a
+128 x 4 flip-flop array beside the words, written and read with them and reset
+to zero by the datapath reset. A word that was never written after a start is
+therefore read as invalid.
+
+Changing D. A change of DELAY applied at a frame boundary is seen from
+datapath edge E = 64m. The schedule of the old delay continues until the old
+window is used up, while the new one is fetched in the free read slots:
+
+.. list-table:: Delay change from E = 64m
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - E + 1
+     - last normal read with the old M
+   * - E + 3
+     - extra read, with the new M, of the word before the next one (a read
+       slot at edges 3 mod 4, otherwise unused)
+   * - E + 5
+     - first normal read with the new M
+   * - E + 6
+     - the window is loaded with both new words at once
+   * - E + 7
+     - first output-select edge with the new D
+
+So every sample captured by the output select at edge E + 6 or earlier is
+delayed by the old D, and every one from E + 7 on by the new D, with the valid
+it entered with. Samples are skipped or repeated at the change as the
+difference between the delays requires. The extra read happens at every
+DELAY change, also when M stays the same.
+
+Memories
+--------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_table_bank0``, ``u_table_bank1``
+     - ``fakeram7_256x32`` (1RW)
+     - 8.36 x 42.0
+     - shaping table, one active bank and one shadow bank
+   * - ``u_delay_ram_i``, ``u_delay_ram_q``
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     - I/Q delay line, four samples a word
+
+Both macro kinds have typical-only Liberty, so their paths carry a 10% derate
+and every timing figure that rests on them is an estimate. The kit's model of
+``fakeregfile_128x64`` has the wrong ports, and that of ``fakeram7_256x32`` ORs
+each write into the old word and clears the array on an unknown address. The
+project's own models overwrite plainly and return unknown data for an unknown
+address. The SRAM clocks are never gated; every access is enabled by ``ce_in``
+(table) or ``ren_in`` and ``wen_in`` (delay line).
+
+The active bank's port belongs to the shaper and the shadow bank's port to the
+configuration logic; COMMIT swaps them at the boundary. Because a COMMIT is
+answered only after it has been applied, and commands are executed one at a
+time, no table access is in flight when the ports swap.
+
+Configuration path
+------------------
+
+The AHB slave sits in the ``hclk`` domain. Every access that needs the core
+travels as one command over a single ordered channel: a four-phase request and
+acknowledge handshake with two-flop synchronizers on both sides, whose command
+word (write flag, word address, data) and response word (read data) are held
+stable while they cross. Writes, reads, COMMIT and ENABLE therefore take effect
+in bus order. The slave inserts wait states while a command is outstanding and
+keeps no copy of any core value.
+
+Command timing. The core samples the request through two flip-flops, executes
+the command and raises the acknowledge. A register or table command is
+executed at the first core edge after the synchronized request is seen. A
+COMMIT or ENABLE is executed at the next frame boundary, so the acknowledge can
+wait up to 64 core edges.
+
+Core reset seen from the slave. A flag that the core is in reset is set
+asynchronously by ``rst_n`` and released through two ``hclk`` flip-flops
+(a reset synchronizer), followed by two more ``hclk`` flip-flops. While the
+flag is set, the slave answers every access that needs the core with ERROR and
+abandons any outstanding command. After its own reset, the core acts on a
+request only after it has seen the request low once, so a request that was
+killed by the reset is never executed afterwards.
+
+Guard after ``hresetn``. After its own reset, the slave starts no request
+until the synchronized acknowledge has been low for 40 consecutive ``hclk``
+cycles (100 ns). The core's worst time from a request to the release of its
+acknowledge is 3 edges to synchronize the request, 1 to decode, 64 to reach a
+boundary, 1 to acknowledge, 3 to see the request low and 1 to drop the
+acknowledge, 73 edges or 66.4 ns at 0.909 ns. Adding 3 ``hclk`` cycles for the
+acknowledge synchronizer gives 73.9 ns, below the 100 ns guard, so a stale
+acknowledge of a killed request can never complete a new one. The guard
+assumes a ``clk`` period of at most 1.2 ns.
+
+Address phase during the slave's reset release. The address-phase register has
+no reset and samples the bus on every ``hclk`` edge, also while the slave is
+held in reset by its synchronizer. An access whose address phase ends in the
+four ``hclk`` edges between the rise of ``hresetn`` and the slave's release is
+therefore kept: the slave holds ``hreadyout`` low for its data phase and
+executes it once released and past the guard. ``hreadyout`` is high while
+``hresetn`` is low, as AHB-Lite requires.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop except those of the three reset
+synchronizers, whose asynchronous reset has no scan twin in the kit. Eight
+chains are stitched by location after global placement, chains 0 to 6 on
+``clk`` and chain 7 on ``hclk``. No chain ends on a synchronizer's first stage.
+``scan_mode`` bypasses the reset synchronizers with the reset pins and forces
+the clock gates' test enable; ``scan_en`` selects the shift path.
+
+Clock gates (``ICGx*`` cells behind ``etm_clock_gate``) cover the datapath
+(ENABLE), the four packing-register slots of the delay line (one edge in four
+each) and the configuration registers (loaded only on a write). Each gate
+drives enough flip-flops to get its own branch of the clock tree.
+
+Size
+----
+
+``FD_TAPS`` sets the size. The plan estimates 5,000 cells a tap and 25,000 for
+the rest. The first synthesis and the setting chosen from it are recorded in
+the run records.
+
+Floorplan and clocking
+----------------------
+
+Data flows from west to east. The CORDIC stands next to the west pins, the
+shaper, the halfband and the fractional-delay filter through the middle, and
+the requantizer and the DWA against the east edge beside the ``sm_enable``
+pins, which are centred on that edge so that the modulator loop, the pointer
+and the 62-wire bus are short together. The ``dac_*`` pins sit in the south
+part of the east edge, the AHB pins in the middle of the north edge, ``clk``
+and ``rst_n`` in the middle of the south edge.
+
+The table banks stand back to back against the north edge, about a third of
+the way east, next to the AHB pins and the shaper, pins facing outward (bank 0
+west, bank 1 east). The delay RAMs stand back to back against the south edge,
+about two thirds of the way east. The two pairs never share an x range, so no
+wall of macros crosses the core. Macros sit flush with the core edge, and
+channels beside them are 14 um or more, or none.
+
+The power grid has M1/M2 rails, M5/M6 straps over logic and macros, and an
+M8/M9 mesh whose straps are the block's supply pins. Signals route on M1 to
+M7. The clock root is the ``clk`` pin in the middle of the south edge.
