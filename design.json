@@ -21,29 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "margao_etm_tb",
-    "files": ["tb/margao_etm_tb.sv"],
+    "files": [
+      "tb/margao_etm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +case=workload"]
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=align +case=align",
+      "+test=delay_change +case=delay_change",
+      "+test=reset_core +case=resets",
+      "+test=reset_bus +case=resets",
+      "+test=commit +case=commit",
+      "+test=ahb +case=extremes",
+      "+test=extremes +case=extremes",
+      "+test=random +case=random +seed=7",
+      "+test=random +case=random +seed=2",
+      "+test=rewrite +case=rewrite"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/etm_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/margao_etm_func.sdc"]
+    "sdc": [
+      "constraints/margao_etm_func.sdc"
+    ]
   },
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "The Regularized Fast Hartley Transform, chapter on the CORDIC arithmetic unit and its accuracy considerations"
-  ]}
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Regularized Fast Hartley Transform, chapter on the CORDIC arithmetic unit and its accuracy considerations"
+    ]
+  }
 }

@@ -51,7 +51,8 @@ First review
      - Gain compensation 2/K saturated legal inputs: (0x7FFF, 0x7FFF) gave
        92,680 and clipped to 65,535.
      - medium
-     - Compensation sqrt(2)/K; only (-32768, -32768) reaches the clip.
+     - Compensation sqrt(2)/K; (-32768, -32768) gives exactly 65,535 and no
+       input exceeds it.
      - ``test=extremes`` (full-scale corners and \|z\| just above 1); the
        model's own corner check.
    * - R5

@@ -102,7 +102,7 @@ unit", and its guard-bit analysis in the section on accuracy considerations.
    written in canonical signed digits as
    1 - 2^-3 - 2^-6 - 2^-11 - 2^-13 + 2^-17, that is the integer
    C = 112561 over 2^17:
-   ``magnitude = min((x * 112561 + 2^20) >> 21, 65535)``.
+   ``magnitude = (x * 112561 + 2^20) >> 21``.
 
 Guard bits. The fold gives at most 2^15 x 16 = 2^19. The CORDIC gain K and the
 first-quadrant factor sqrt(2) give at most 2.33 times that, 1,221,000, below
@@ -112,8 +112,9 @@ accumulated truncation of 16 shifted adds below one output LSB, since each
 iteration loses at most one sixteenth of an input LSB in each of x and y.
 The factor C differs from 65535 / (sqrt(2) x 32768 x K) by 5e-8. The
 largest input, (-32768, -32768), gives exactly 65,535, and (32767, 32767)
-gives 65,533, so no input reaches the clip; it stays as a guard against an
-overflow of the rounding. Full-scale (32767, 0) gives 46,339.
+gives 65,533. An exhaustive run over every folded input pair found no
+magnitude above 65,535, so the result always fits U16 and no clip is built.
+Full-scale (32767, 0) gives 46,339.
 
 Shaper
 ~~~~~~
@@ -284,7 +285,7 @@ lists the register stage that captures at each edge; 33 stages span 32 edges.
      - gain compensation, partial sums
    * - 11
      - ``etm_cordic``
-     - magnitude, rounded and clipped
+     - magnitude, rounded
    * - 12
      - ``etm_shaper``
      - table address (inside the SRAM)
@@ -369,9 +370,12 @@ of reset. Where the fill bit of a stage is low, that stage substitutes:
 - the halfband tap line shifts in zero (edge 18);
 - the fractional-delay history shifts in zero (edge 22);
 - the requantizer input is zero (edge 27), which leaves every error at 1024;
+  the input register is also cleared by the datapath reset;
+- the DWA pointer holds (edge 30);
 - the table read enable is low (edge 12), so no unknown address reaches an
   enabled SRAM;
-- the ``sm_enable`` register loads zero (edge 32).
+- the ``sm_enable`` register loads zero (edge 32); it is also cleared by the
+  datapath reset, so the safe code appears at the first edge of a reset.
 
 Stateful registers reset to defined values: halfband and fractional-delay taps
 and the DWA pointer to zero, the requantizer errors to 1024, the slew register

@@ -146,7 +146,9 @@ def cordic_vectoring(i, q):
 
 def cordic_magnitude(i, q):
     x, _, _ = cordic_vectoring(i, q)
-    return np.minimum((x * CORDIC_SCALE + (1 << 20)) >> 21, MAGNITUDE_MAX)
+    magnitude = (x * CORDIC_SCALE + (1 << 20)) >> 21
+    assert magnitude.max(initial=0) <= MAGNITUDE_MAX
+    return magnitude
 
 
 # shaper

@@ -1,0 +1,231 @@
+margao-etm verification
+=======================
+
+The top-level testbench checks ``margao_etm`` at its ports. It reads a vector
+file written by the NumPy model, programs the block over AHB-Lite as a bus
+master would, drives one sample per ``clk`` cycle and compares every output
+cycle bit-exact with the model. Its expectations come from the specification
+and the interface description alone, and it never looks inside the design.
+Every timing reference is its own count of ``clk`` and ``hclk`` edges.
+
+Running the bench
+-----------------
+
+Run every entry of the bench from the project's root through the sign-off
+tool, which also supplies models of the kit cells (the ASAP7 clock gate behind
+``etm_clock_gate``):
+
+.. code-block:: sh
+
+   signoff run signoff/margao_etm.toml --only bench
+
+Each run's log in ``build/signoff/margao_etm/bench/`` has a ``.cmd`` file
+beside it that repeats the run alone. A hand build with Verilator takes
+``--binary --timing --timescale 1ns/1ps``, the bench, the RTL, the memory
+models and a model of ``ICGx2_ASAP7_75t_L``.
+
+A run is chosen with plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - what the bench does besides playing the vectors (table below)
+   * - ``+case=NAME``
+     - vector file ``tests/cases/NAME.vec``; defaults to the test name
+   * - ``+seed=N``
+     - phase of ``hclk`` against ``clk`` and the bench's own random choices
+   * - ``+period_ns=T``
+     - ``clk`` period, 0.909 ns unless given; ``hclk`` is always 2.5 ns
+   * - ``+vec=PATH``
+     - read another vector file in place of the case's own
+
+The run prints its phases as it goes, the figures, and ``BENCH PASS`` as its
+last line. Any failure prints ``BENCH FAIL`` with the reason, the time and the
+edge, and stops the run.
+
+How a case is played
+--------------------
+
+Both resets are held for 40 ``clk`` cycles and released, ``rst_n`` half a
+period away from any ``clk`` edge. The bench reads STATUS and stops if its
+``FD_TAPS`` differs from the case's, then reads every register and compares it
+with its reset value. It writes the 256 words of bank 1, commits bank 1 and
+writes the 256 words of bank 0.
+
+Core edge 0 is the fifth rising ``clk`` edge after ``rst_n`` rises, and frame
+boundaries fall on every 64th core edge from there. Each segment of the case
+starts in one of two ways:
+
+- A reset segment pulses ``rst_n`` for eight cycles with the inputs idle.
+  Datapath edge 0 is core edge 1.
+- An enable segment writes ENABLE 0 right after a boundary, writes the pending
+  set and a COMMIT of the segment's bank, and writes ENABLE 1 right after the
+  next boundary. The datapath starts one edge after the boundary that follows,
+  and the bench checks that each of these writes was answered after the
+  boundary that applied it.
+
+Pending registers are written as soon as the previous COMMIT has been
+answered, and only where their value changes. Each COMMIT of the case is
+issued right after the boundary that precedes its frame, and must be answered
+after the next one. Table writes of the case go out in their own frame, after
+a check that the bank they name is the shadow bank. The bench fails rather than
+issue a COMMIT too late to reach the core before its boundary.
+
+Checks
+------
+
+Envelope latency. For each segment the bench searches shifts from 1 to 40
+edges and takes the first at which the outputs match the first 32 expected
+lines exactly (``sm_enable``, ``dac_i``, ``dac_q`` and ``dac_valid``). Every
+line of the segment must then match at that shift, and every segment of every
+run must give the same figure. Because the first expected lines follow the
+safe code, the search cannot lock onto a shift shorter than the true latency.
+
+I/Q alignment. The I/Q path is compared at the same latency, since the model
+writes the delayed samples into the expected lines. The bench also measures the
+delay on its own from the first valid input to the first ``dac_valid`` and
+requires it to equal the latency plus DELAY.
+
+Safe code. From four ``clk`` edges after ``rst_n`` falls, and from the edge
+after the boundary that applies ENABLE 0, every output must carry the safe code
+(``sm_enable``, ``dac_i``, ``dac_q`` and ``dac_valid`` all zero) until the
+first sample of the next start arrives.
+
+Every cycle. From the fourth edge of the first reset on, no output bit may be
+unknown, ``dac_i`` and ``dac_q`` must be zero while ``dac_valid`` is low, and
+each half of ``sm_enable`` must be a rotated thermometer code.
+
+AHB-Lite. The bench's master drives 0.3 ns after each ``hclk`` edge, samples
+the slave 0.1 ns before the next one and pipelines address and data phases.
+``hready`` is either tied to ``hreadyout`` or driven as a fabric would drive
+it, following ``hreadyout`` during this slave's data phases and inserting its
+own wait states for transfers to another slave. On every transfer the bench
+checks the following:
+
+- An ERROR takes exactly two cycles (``hreadyout`` low with ``hresp`` high,
+  then both high).
+- IDLE and BUSY get a zero-wait OKAY.
+- The slave is idle (``hreadyout`` high, ``hresp`` OKAY) outside its own data
+  phases, and ``hreadyout`` is high while ``hresetn`` is low.
+- An access that needs the core takes at least two wait states.
+- A transfer still waiting after 400 cycles fails the run.
+
+Runs
+----
+
+Every run prints ``FIGURE envelope_latency_cycles``. The case requirements in
+the third column are checked when the case is loaded, so a case that lacks what
+its run needs fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - run
+     - what it checks
+     - design review
+     - seconds
+   * - ``+test=workload +case=workload``
+     - 6,000 samples with every input valid, a coefficient COMMIT in the first
+       frame. Prints ``samples_per_cycle`` (valid samples that reappear
+       bit-exact on ``dac_*`` per cycle of the steady window),
+       ``codes_per_cycle`` (two codes for every cycle whose ``sm_enable``
+       matches a computed word) and ``steady_start_ns`` and ``steady_end_ns``,
+       the window to use for power.
+     -
+     - 0.1
+   * - ``+test=align +case=align``
+     - Envelope latency and I/Q delay after an ENABLE restart at DELAY 0, 1,
+       3, 4, 255 and 511. The case must apply all six.
+     - R2, R3
+     - 0.1
+   * - ``+test=delay_change +case=delay_change``
+     - DELAY changed by COMMIT in mid-stream (4 to 3, 3 to 4, 0 to 511, 511
+       to 0), bit-exact across each change.
+     - R5, S1
+     - 0.1
+   * - ``+test=reset_core +case=resets``
+     - ``rst_n`` in mid-traffic (random valid inputs) before each reset
+       segment, with accesses from the first ``hclk`` cycle after the rise:
+       ERROR up to the third edge, OKAY with reset values from the sixth.
+       Before the last segment, 18 pulses of 1 to 4 cycles during an
+       outstanding COMMIT, table read or table write, at phases from before
+       the request reaches the core to after its acknowledge. A command killed
+       before the core could act must get ERROR, the active bank must read 0
+       two frames later, a read after the pulse returns its own word, and a
+       killed table write leaves the old or the new word. Then ``rst_n`` held
+       for 48 cycles with accesses through it, which must get ERROR and change
+       nothing.
+     - R1, R6
+     - 0.1
+   * - ``+test=reset_bus +case=resets``
+     - ``hresetn`` alone in mid-traffic, with ``hready`` driven as a fabric
+       would. Pulses during an outstanding read, then three back-to-back reads
+       from the first ``hclk`` cycle after the rise, each returning its own
+       word, the first after at least 40 wait states. Table writes whose
+       address phase ends at the first, second, third and fourth edge after
+       the rise (behind an IDLE or another slave's wait states), read back.
+       Pulses during an outstanding table write, after which the word is
+       either the old or the new one. A pulse while a COMMIT of the case waits
+       for its boundary, which the core must still apply. The datapath stays
+       bit-exact throughout. Trials that the case leaves no room for run after
+       its last segment.
+     - R7, S2
+     - 0.1
+   * - ``+test=commit +case=commit``
+     - Bank change and new coefficients by COMMIT in mid-stream, with table
+       writes to the shadow bank before and after each COMMIT. After each
+       COMMIT the bench reads the active bank, STATUS, the pending registers
+       and a word of the new shadow bank.
+     - R5
+     - 0.1
+   * - ``+test=ahb +case=extremes``
+     - Register read-back with four patterns (unused bits read zero), ENABLE,
+       COMMIT and STATUS read-back, an ENABLE issued right behind a COMMIT
+       waiting a boundary longer, ERROR for byte, halfword and doubleword
+       sizes, misaligned and unmapped offsets and a STATUS write, with nothing
+       changed afterwards. IDLE and BUSY in an undefined-length burst, four-beat
+       bursts on the table, a transfer to another slave, an access pipelined
+       behind an ERROR, and another slave's wait states on a fabric-driven
+       ``hready``. Then the case is played with random reads, BUSY, IDLE and
+       other-slave wait states in the background.
+     -
+     - 0.1
+   * - ``+test=extremes +case=extremes``
+     - Full-scale coefficient sets, FLOOR 8.0 with SLEW 0.25 after an ENABLE
+       restart, SLEW 0 and 1, a table word written and read while the datapath
+       is stopped.
+     - R4, R9
+     - 0.1
+   * - ``+test=random +case=random +seed=7``
+     - Random tables, pending sets written in full and in random order, random
+       COMMITs and table writes, background reads, fabric-driven ``hready``.
+     -
+     - 0.1
+   * - ``+test=random +case=random +seed=2``
+     - The same case with ``hready`` tied and another ``hclk`` phase.
+     -
+     - 0.1
+   * - ``+test=rewrite +case=rewrite``
+     - Every word of the shadow bank rewritten after a swap and then made
+       active, background read-back of the shadow bank, and a final read-back
+       of all 512 words.
+     - R8
+     - 0.2
+
+The seconds are those of one run on the RTL, without the build, which takes
+about 35 seconds. R10 cannot be seen at the ports and is left to sign-off
+timing. The bench shows only its functional side, that the table can be written
+and read with the datapath stopped.
+
+Start states
+------------
+
+Gate-level runs start from random states and from all ones. The bench judges
+no output before the first reset has been asserted for four ``clk`` edges, and
+no bus response before the eighth ``hclk`` edge of that reset. Its own random
+choices come from a generator seeded by ``+seed``, so a run repeats exactly
+whatever the simulator's seed.
