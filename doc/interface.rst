@@ -189,8 +189,8 @@ high, then both high) when:
 Every other access is answered OKAY once the core has executed it. IDLE and
 BUSY transfers get a zero-wait OKAY and do nothing. Accesses that need the
 core (all registers but ERROR cases) take wait states: a register or table
-access about 6 to 10 ``hclk`` cycles, a COMMIT or ENABLE up to 64 ``clk``
-cycles more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
+access about 5 ``hclk`` cycles, a COMMIT or ENABLE up to 64 ``clk`` cycles
+more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
 of single accesses.
 
 Timing of COMMIT and ENABLE
@@ -239,7 +239,8 @@ Resets
    * - ``hresetn`` alone
      - Keeps running and keeps its registers. A command in flight completes.
      - The slave returns to idle; ``hreadyout`` is high while ``hresetn`` is
-       low. No command is sent until the acknowledge has been low for 40
+       low (except in the edge of the fall, if an address phase ended at the
+       edge before it). No command is sent until the acknowledge has been low for 40
        ``hclk`` cycles after the slave's release; an access in that time takes
        wait states.
    * - ENABLE written 0
@@ -273,7 +274,9 @@ Where requests meet
        answered ERROR. It may or may not have been executed; if it was, the
        reset returns its register to the reset value, and a table write keeps
        its data, so a retry is harmless. A command is never executed after the
-       reset that killed it.
+       reset that killed it. A command that the core had acknowledged is
+       executed and answered OKAY, or ERROR if the slave sees the reset
+       before the acknowledge.
    * - a command and ``hresetn``
      - The command completes in the core; the bus sees no response. The first
        access after the slave's release is executed only after the guard, and

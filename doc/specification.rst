@@ -546,9 +546,16 @@ Core reset seen from the slave. A flag that the core is in reset is set
 asynchronously by ``rst_n`` and released through two ``hclk`` flip-flops
 (a reset synchronizer), followed by two more ``hclk`` flip-flops. While the
 flag is set, the slave answers every access that needs the core with ERROR and
-abandons any outstanding command. After its own reset, the core acts on a
-request only after it has seen the request low once, so a request that was
-killed by the reset is never executed afterwards.
+abandons any outstanding command.
+
+After its own reset, the core acts on a request only after it has seen the
+flag through its own synchronizer for two edges and then the request low. The
+first condition matters for short pulses of ``rst_n``: between the fall of
+``rst_n`` and the slave seeing its flag (two to three ``hclk`` edges) the slave
+can still raise a new request, which the freshly reset core would otherwise
+execute while the slave answers ERROR. So a request that a reset killed is
+never executed afterwards. The core copies the command word when it accepts a
+request, and an accepted command completes even if the request then drops.
 
 Guard after ``hresetn``. After its own reset, the slave starts no request
 until the synchronized acknowledge has been low for 40 consecutive ``hclk``
@@ -565,8 +572,21 @@ no reset and samples the bus on every ``hclk`` edge, also while the slave is
 held in reset by its synchronizer. An access whose address phase ends in the
 four ``hclk`` edges between the rise of ``hresetn`` and the slave's release is
 therefore kept: the slave holds ``hreadyout`` low for its data phase and
-executes it once released and past the guard. ``hreadyout`` is high while
-``hresetn`` is low, as AHB-Lite requires.
+executes it once released and past the guard.
+
+``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires. It is
+forced by the first stage pair of the reset synchronizer, which follows
+``hresetn`` at once, and not by the retimed reset, which lags by two edges.
+Only an address phase that ends while that flag is set pulls ``hreadyout``
+low, so that its data phase waits for the release.
+
+Short pulses of ``hresetn``. A master and an interconnect that restart before
+the slave's retimed reset has acted can start a transfer while the slave still
+holds ``hreadyout`` low for an older one. The slave takes ``hready`` high
+against its own wait state as that restart: it drops the old access and holds
+the new one behind the guard. An access caught this way can reach the core
+once before the retimed reset and again after the guard; every command is
+idempotent, so the end state is the same.
 
 Scan and clock gating
 ---------------------
@@ -578,10 +598,12 @@ chains are stitched by location after global placement, chains 0 to 6 on
 ``scan_mode`` bypasses the reset synchronizers with the reset pins and forces
 the clock gates' test enable; ``scan_en`` selects the shift path.
 
-Clock gates (``ICGx*`` cells behind ``etm_clock_gate``) cover the datapath
-(ENABLE), the four packing-register slots of the delay line (one edge in four
-each) and the configuration registers (loaded only on a write). Each gate
-drives enough flip-flops to get its own branch of the clock tree.
+Clock gates (``ICGx2`` cells behind ``etm_clock_gate``) cover the datapath
+(ENABLE, one gate for each unit) and the four packing-register slots of the
+delay line (one edge in four each). Each gate drives enough flip-flops to get
+its own branch of the clock tree. The configuration registers (about 220
+flip-flops, loaded only on a write) are still enable flip-flops on the free
+clock; the plan gates them too, and that gate is not built yet.
 
 Size
 ----
