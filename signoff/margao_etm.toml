@@ -32,3 +32,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# resets: both pins reach only their own reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "rst_n and hresetn are asserted asynchronously and released through two-flop reset synchronizers on clk and hclk"
+
+# scan shift takes the reset pins directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers with the pins, which the tester holds steady while it shifts"
+
+# command channel handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel.req_q", "u_channel.ack_q", "u_core_flag_reset.release_q"]
+reason = "four-phase request and acknowledge, and the core-in-reset flag, each through a two-flop synchronizer"
+
+# command and response words
+[[crossing]]
+scheme = "qualified"
+from = ["u_channel.write_q", "u_channel.addr_q", "u_channel.wdata_q", "u_channel.rdata_q"]
+reason = "the words are held stable from request to acknowledge and captured only after the synchronized handshake"
+
+# AHB inputs that the slave never reads
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "bursts run as single accesses and protection is not used, so both are ignored as the interface describes"

@@ -1,0 +1,145 @@
+# margao_etm flow settings
+
+# Design and kit
+set design_name margao_etm
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $kit_dir/lib/NLDM
+set lef_dir $kit_dir/lef
+set build_dir build/flow
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# Liberty views by corner
+# LVT is the default flavour and SLVT serves only where timing needs it, so LVT is named first.
+set vt_flavours {LVT SLVT}
+proc kit_libs {corner} {
+  global lib_dir vt_flavours
+  set files {}
+  foreach vt $vt_flavours {
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The port driver BUFx4_ASAP7_75t_R is an RVT cell, so its library is loaded for timing only.
+proc driver_libs {corner} {
+  global lib_dir
+  return [list $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
+}
+
+# Both SRAMs have a typical view only, so it stands in at every corner.
+set macro_masters {fakeram7_256x32 fakeregfile_128x64}
+set macro_libs [list $lib_dir/fakeram7_256x32.lib $lib_dir/fakeregfile_128x64.lib]
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram7_256x32.lef $lef_dir/fakeregfile_128x64.lef]
+
+# Synthesis
+set synth_corner SS
+set synth_delay_target 909
+# Bar the fractional-drive cells, whose pins are hard to reach, and the scan and clock-gate cells.
+# DFFHQx4 is barred because it has no scan twin.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.9
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 2.0
+# The margin is one step of the core grid, so the rows and M4 tracks stay aligned.
+set core_margin 2.16
+set site_name asap7sc7p5t
+set table_bank_x 0.333
+set delay_ram_x 0.667
+set macro_halo 2.16
+set min_channel 14.0
+set pin_access_depth 3.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set utilization_range {0.50 0.70}
+
+# Pin layers and pitches
+set pin_layer_vertical_edge M4
+set pin_layer_horizontal_edge M5
+set pin_pitch_west 0.96
+set pin_pitch_east 0.48
+set pin_pitch_north 0.288
+set pin_pitch_south 0.48
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_port scan_en
+
+# Power grid
+# Each strap layer is given as width, spacing, pitch and offset in um.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 2.7}
+set m6_strap {0.288 0.096 5.4 2.7}
+set m7_strap {0.544 0.2 21.6 5.4}
+set m8_strap {1.6 0.8 21.6 5.4}
+set m9_strap {1.6 0.8 21.6 10.8}
+set sram_m5_strap {0.12 0.072 2.16 0.6}
+
+# Placement
+set place_density 0.65
+set port_buffer BUFx4_ASAP7_75t_L
+set slew_margin 20
+set cap_margin 20
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set layer_adjustment 0.25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_R}
+set worst_path_count 20
+
+# Read the kit for OpenROAD
+# The standard cells are read first so that the session works in ps and fF, as the constraints do.
+proc read_views {} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  suppress_message STA 1212
+  suppress_message STA 1140
+  define_corners ss ff
+  foreach {corner kit_corner} {ss SS ff FF} {
+    foreach lib [concat [kit_libs $kit_corner] [driver_libs $kit_corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Set wire parasitics
+# The kit estimates clock wires at 51 ohm/um, well above the M5 that carries the tree, and gives M8 and M9 no resistance.
+proc set_wire_parasitics {} {
+  global kit_dir
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+}
+
+# Read one mode's constraints
+# The timer only warns about a name that matches nothing and drops the constraint, so such a warning stops the flow here.
+proc read_constraints {mode} {
+  tee -variable log [list read_sdc constraints/margao_etm_$mode.sdc]
+  set misses [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $log]
+  if {[llength $misses]} {
+    error "constraints: $mode names objects that match nothing: [join $misses {; }]"
+  }
+  puts "constraints: read $mode"
+}
