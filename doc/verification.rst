@@ -168,9 +168,13 @@ its run needs fails the run.
        word, the first after at least 40 wait states. Table writes whose
        address phase ends at the first, second, third and fourth edge after
        the rise (behind an IDLE or another slave's wait states), read back.
-       Pulses during an outstanding table write, after which the word is
-       either the old or the new one. A pulse while a COMMIT of the case waits
-       for its boundary, which the core must still apply. The datapath stays
+       Pulses of 1 ns between two ``hclk`` edges, inside the address phase of
+       a table write or read, which must wait at least 40 cycles and take
+       effect. Pulses during an outstanding table write, after which the word
+       is either the old or the new one. A pulse while a COMMIT of the case
+       waits for its boundary, which the core must still apply, with a table
+       write queued behind it whose ``hwdata`` carries the other bank number.
+       The active bank and the word are read back. The datapath stays
        bit-exact throughout. Trials that the case leaves no room for run after
        its last segment.
      - R7, S2
@@ -220,6 +224,72 @@ The seconds are those of one run on the RTL, without the build, which takes
 about 35 seconds. R10 cannot be seen at the ports and is left to sign-off
 timing. The bench shows only its functional side, that the table can be written
 and read with the datapath stopped.
+
+Mutants
+-------
+
+The mutant check of the sign-off tool draws 30 mutants over all modules and 20
+more in control logic, and repeats the runs above on each. You can run it with:
+
+.. code-block:: sh
+
+   signoff run signoff/margao_etm.toml --only coverage,mutants
+
+With the current runs the benches catch 29 of the 30 and 18 of the 20, where
+the limits are 85% and 70%. Mutants that the tool proves equivalent, or sets
+aside because they act only in scan mode, are replaced by new draws. The table
+lists every mutant that has survived a run of the check and its answer.
+Numbers are those of ``mutants/mutants.csv`` in the check's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - answer
+   * - 17
+     - ``etm_ahb_slave.sv`` line 97, ``phase_delayed_q`` stuck at 0
+     - Caught by ``reset_bus``. A 1 ns ``hresetn`` pulse that falls and rises
+       inside the address phase of a table access makes that phase end one
+       edge before the retimed reset rises, with the data phase still held.
+       The mutant drops the access and answers OKAY after two wait states, so
+       the read returns zero and neither access waits for the guard.
+   * - 3
+     - ``etm_cordic.sv`` line 75, bit 18 of ``y + y_term`` stuck at 1 in the
+       direction of iteration 13 (``g_stage[7].second_clockwise``)
+     - Survives, and no input reaches it. The sum is y after iteration 12
+       before its borrow, and it does steer iteration 13. An exhaustive
+       evaluation of the CORDIC recurrence over all 32,769 x 32,769 folded
+       inputs puts it between -300 and 298. Bit 18 is already set in every
+       negative sum, and setting it in a positive sum below 2^18 leaves bit 21
+       clear, so the direction never changes. The same evaluation finds 16,385
+       inputs that the mutation would change in stage 1, where the sum reaches
+       2^19.
+   * - 92
+     - ``etm_channel.sv`` line 141, ``accept`` stuck at 1 as the enable of
+       ``core_wdata_q``
+     - Survives, and no bus sequence within the specification reaches it. The
+       core would copy the command word on every edge, which matters only if
+       the slave loads a new word while the core still executes an accepted
+       command. The slave loads a word only when it starts a request. After
+       ``hresetn`` or a restarted bus it first waits for the acknowledge to be
+       low for 40 ``hclk`` cycles (100 ns), while an accepted COMMIT finishes
+       within 65 core edges (59 ns, or 78 ns at the 1.2 ns that the guard
+       allows). A reset of the core clears the command itself. ``reset_bus``
+       still drives this case, with the other bank number in ``hwdata`` behind
+       a killed COMMIT.
+   * - 97
+     - ``etm_config.sv`` line 212, ``dp_run_q`` stuck at 1 in
+       ``rst | dp_run_q``
+     - Survives, and it cannot be seen at the ports. The datapath clock keeps
+       running while ENABLE is 0, but the datapath is held in reset from core
+       edge 64k + 1 in either case. Registers with a reset keep their reset
+       values, and registers without one carry only data that the fill bit
+       masks until the restart at 64k + 1. The outputs are the same on every
+       edge, and only the clock power of the stopped datapath differs.
+       ``align`` and ``extremes`` check the safe code and the bit-exact
+       restart around every stop.
 
 Start states
 ------------

@@ -246,6 +246,7 @@ module margao_etm_tb;
   int bus_trials;
   int first_access_trials;
   int write_kills;
+  int short_pulses;
   int commit_kills;
   int filler_reads;
   int readback_next;
@@ -1471,6 +1472,55 @@ module margao_etm_tb;
     $display("bench: hresetn trial during an outstanding table write: the word was %s", outcome);
   endtask
 
+  task automatic bus_reset_short_pulse();
+    int shadow;
+    int index;
+    int tag;
+    int ahead;
+    bit write;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    string what;
+    bus_result_t result;
+
+    // pulse hresetn inside the address phase of a table access
+    // The pulse starts and ends between two hclk edges, so the master never sees it. The access
+    // then ends its address phase one edge before the retimed reset rises and must be kept.
+    shadow = 1 - active_bank;
+    index = random_below(256);
+    old_word = table_word[shadow][index];
+    new_word = old_word ^ 32'h0ff0_a55a;
+    write = short_pulses % 2 == 0;
+    @(posedge hclk);
+    tag = bus_submit(table_addr(index), write, new_word);
+    #(BUS_DRIVE_DELAY + 0.5);
+    hresetn = 1'b0;
+    #(1.0);
+    hresetn = 1'b1;
+    bus_rise_count = hclk_count;
+
+    // expect the access held through the guard
+    bus_collect(tag, result);
+    ahead = result.accept_edge - bus_rise_count;
+    what = write ? "write" : "read";
+    if (ahead != 1) fail($sformatf("table %s around a short hresetn pulse ended its address phase %0d edges after the rise", what, ahead));
+    if (result.status != BUS_OKAY) fail($sformatf("table %s across a short hresetn pulse answered %s", what, status_name(result.status)));
+    if (result.waits < BUS_GUARD_CYCLES) begin
+      fail($sformatf("table %s across a short hresetn pulse answered after %0d wait states, before the guard", what, result.waits));
+    end
+
+    // check that the access took effect
+    if (write) begin
+      expect_read(table_addr(index), new_word, "table write across a short hresetn pulse");
+      expect_write(table_addr(index), old_word, "table restore after a short hresetn pulse");
+      expect_read(table_addr(index), old_word, "table restore read-back after a short hresetn pulse");
+    end else if (result.rdata != old_word) begin
+      fail($sformatf("table read across a short hresetn pulse returned %h, expected its own %h", result.rdata, old_word));
+    end
+    short_pulses++;
+    $display("bench: hresetn pulse of 1 ns inside the address phase of a table %s, kept through %0d wait states", what, result.waits);
+  endtask
+
   // background traffic
   task automatic random_traffic();
     int tags [$];
@@ -1559,7 +1609,7 @@ module margao_etm_tb;
   endtask
 
   function automatic int filler_cost();
-    if (test_name == "reset_bus") return bus_trials + first_access_trials + write_kills < 16 ? 320 : 0;
+    if (test_name == "reset_bus") return bus_trials + first_access_trials + write_kills + short_pulses < 16 ? 320 : 0;
     if (test_name == "ahb" || test_name == "random") return 90;
     if (test_name == "commit") return commit_check_due ? 260 : 0;
     if (test_name == "rewrite") return 110;
@@ -1570,9 +1620,10 @@ module margao_etm_tb;
     forever begin
       if (filler_cost() == 0 || clk_edge + filler_cost() >= deadline) break;
       if (test_name == "reset_bus") begin
-        case ((bus_trials + first_access_trials + write_kills) % 3)
+        case ((bus_trials + first_access_trials + write_kills + short_pulses) % 4)
           0: bus_reset_read_trial();
           1: bus_reset_first_access();
+          2: bus_reset_short_pulse();
           default: bus_reset_write_trial();
         endcase
       end else if (test_name == "commit") begin
@@ -1593,6 +1644,10 @@ module margao_etm_tb;
     int next_deadline;
     int applied;
     int tag;
+    int follow_tag;
+    int index;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
     bus_result_t result;
 
     segment = segments[segment_index];
@@ -1608,18 +1663,31 @@ module margao_etm_tb;
     if (clk_edge > boundary + 32) fail($sformatf("pending writes for the COMMIT of frame %0d ran past its boundary", case_event.frame));
 
     // kill the bus side of one COMMIT with hresetn while it waits in the core
+    // The table write queued behind it carries the other bank number in hwdata, so a core that
+    // took the command word again would apply the wrong bank.
     if (test_name == "reset_bus" && commit_kills == 0 && next_deadline - boundary > 360) begin
       wait_edge(boundary);
       tag = bus_submit(COMMIT_ADDR, 1'b1, 32'(case_event.setting.bank));
       repeat (10) @(posedge hclk);
       bus_reset_begin(3);
+      index = random_below(256);
+      old_word = table_word[1 - case_event.setting.bank][index];
+      new_word = {~old_word[31:1], ~case_event.setting.bank};
+      follow_tag = bus_submit(table_addr(index), 1'b1, new_word);
       bus_reset_end();
       bus_collect(tag, result);
       if (result.status != BUS_ABORTED) fail($sformatf("COMMIT answered %s before its boundary", status_name(result.status)));
       active_bank = int'(case_event.setting.bank);
+
+      // check the bank and the write behind it
+      bus_collect(follow_tag, result);
+      if (result.status != BUS_OKAY) fail($sformatf("table write after a COMMIT killed by hresetn answered %s", status_name(result.status)));
       expect_read(COMMIT_ADDR, 32'(active_bank), "COMMIT completed in the core through hresetn");
+      expect_read(table_addr(index), new_word, "table write behind a COMMIT killed by hresetn");
+      expect_write(table_addr(index), old_word, "table restore behind a COMMIT killed by hresetn");
       commit_kills++;
-      $display("bench: hresetn while the COMMIT of frame %0d waited for its boundary; the core applied it", case_event.frame);
+      $display("bench: hresetn while the COMMIT of frame %0d waited for its boundary; the core applied bank %0d, and the write behind it reached the new shadow bank",
+               case_event.frame, active_bank);
     end else begin
       issue_at_boundary(COMMIT_ADDR, 32'(case_event.setting.bank), boundary, $sformatf("COMMIT of frame %0d", case_event.frame), applied);
       active_bank = int'(case_event.setting.bank);
@@ -1924,6 +1992,7 @@ module margao_etm_tb;
     bus_trials = 0;
     first_access_trials = 0;
     write_kills = 0;
+    short_pulses = 0;
     commit_kills = 0;
     filler_reads = 0;
     readback_next = 0;
@@ -2017,10 +2086,11 @@ module margao_etm_tb;
 
     // finish the test
     if (test_name == "rewrite") read_both_banks();
-    while (test_name == "reset_bus" && (bus_trials < 3 || first_access_trials < 4 || write_kills < 2)) begin
+    while (test_name == "reset_bus" && (bus_trials < 3 || first_access_trials < 4 || write_kills < 2 || short_pulses < 2)) begin
       if (bus_trials < 3) bus_reset_read_trial();
       if (first_access_trials < 4) bus_reset_first_access();
       if (write_kills < 2) bus_reset_write_trial();
+      if (short_pulses < 2) bus_reset_short_pulse();
     end
     check_safe_windows();
     if (safe_checked != safe_from.size()) fail("safe-code windows left unchecked");

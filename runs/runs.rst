@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow, newest last. Setup figures are at the SS
+corner in functional mode; before the clock tree the clocks are ideal. A dash
+means the stage that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - stock ABC script
+     - before 1d07bed
+     - placement
+     - -159.8
+     - -19,886
+     - 
+     - 
+     - 
+     - 47,621
+     - 7,466
+     - ``synthesis_abc_script.rst``
+   * - own delay script
+     - 1d07bed
+     - placement
+     - -15.6
+     - -84.3
+     - 
+     - 
+     - 
+     - 47,742
+     - 7,631
+     - ``trial_placement.rst``
