@@ -633,3 +633,64 @@ channels beside them are 14 um or more, or none.
 The power grid has M1/M2 rails, M5/M6 straps over logic and macros, and an
 M8/M9 mesh whose straps are the block's supply pins. Signals route on M1 to
 M7. The clock root is the ``clk`` pin in the middle of the south edge.
+
+Sizes
+~~~~~
+
+The outline is set from 54% starting utilization: the standard-cell area of
+synthesis plus the macro area, over the core area. At ``FD_TAPS`` = 4 the
+cells take 5,980.4 um2 and the four macros 1,264.0 um2 (2 x 8.36 x 42.0 plus
+2 x 8.36 x 33.6), so the core needs 13,416 um2, which at 2:1 is 163.8 x 81.9
+um. The core height is rounded to a multiple of 2.16 um, the smallest height
+that holds a whole number of both the 0.27 um rows and the 0.144 um M4
+tracks, so that the SRAM pins on M4 land on tracks.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 164.16 x 82.08 um (38 steps of 2.16 um high)
+   * - die
+     - 168.48 x 86.40 um, a 2.16 um margin on every side for the pins
+   * - starting utilization
+     - 53.8%, the step nearest 54%
+
+.. list-table:: Macro placement (lower-left corner, die coordinates in um)
+   :header-rows: 1
+
+   * - instance
+     - x
+     - y
+     - orientation
+   * - ``u_table_bank0``
+     - 48.45
+     - 42.24
+     - R0, pins west
+   * - ``u_table_bank1``
+     - 56.81
+     - 42.24
+     - MY, pins east
+   * - ``u_delay_ram_i``
+     - 103.31
+     - 2.16
+     - R0, pins west
+   * - ``u_delay_ram_q``
+     - 111.67
+     - 2.16
+     - MY, pins east
+
+Each pair stands back to back and flush with its core edge, so there is no
+channel beside a macro at all; the nearest free edge is 48 um away. The table
+pair spans 48 to 65 um across (a third of the width) and the delay pair 103
+to 120 um (two thirds), so their x ranges never overlap. Their heights (42.0
+and 33.6 um) leave 6.48 um between the bottom of the table pair and the top of
+the delay pair in height, and the rest of each column is free for the
+west-to-east flow.
+
+Pins sit on M4 (east and west edges) and M5 (north and south edges), in the
+order of the interface: ``tx_*`` over the west edge, ``sm_enable`` centred on
+the east edge with ``dac_*`` below it, the AHB group in the middle of the
+north edge with ``hclk`` and ``hresetn`` at its centre, and ``clk``,
+``rst_n`` and the scan ports in the middle of the south edge.
