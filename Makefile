@@ -15,7 +15,7 @@ export THREADS FD_TAPS
 SETTINGS := flow/settings.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place check-floorplan clean-flow ci model-check bench-check early-check
+.PHONY: synth floorplan pdn place check-floorplan clean-flow ci model-check bench-check early-check check-reset
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
@@ -28,7 +28,7 @@ define run_stage
 	@mkdir -p $(LOGS) $(FLOW)/reports
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E "^(synth|floorplan|scan|pdn|place|constraints|image):|Error|ERROR"; \
+	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E "^(synth|floorplan|scan|pdn|place|constraints|image|cts|clock|grt|route|final|gds):|Error|ERROR"; \
 	status=$${PIPESTATUS[0]}; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; \
 	echo "flow: $(1) took $$(cut -d' ' -f2 $(LOGS)/$(1).time) s, exit $$status"; \
@@ -76,5 +76,46 @@ bench-check:
 early-check: $(FLOW)/4_place.odb
 	signoff run signoff/margao_etm.toml --early $(FLOW)/4_place.odb --out build/signoff/early -j $(THREADS)
 
+# Check that every reset synchronizer is retimed twice, and that the check
+# rejects a synchronizer with one retiming flop
+check-reset: $(FLOW)/1_synth.v
+	sta -no_init -exit scripts/check_reset_retiming.tcl
+	! CHECK_NETLIST=tests/cases/reset_one_stage.v CHECK_TOP=reset_one_stage sta -no_init -exit scripts/check_reset_retiming.tcl
+
 # Continuous integration
-ci: model-check bench-check place check-floorplan early-check
+ci: model-check bench-check place check-floorplan check-reset early-check
+
+# Back end
+.PHONY: scan cts grt route final gds layout-image
+
+scan: $(FLOW)/4_1_scan.odb
+cts: $(FLOW)/4_2_cts.odb $(FLOW)/reports/4_2_cts_clock.rpt
+grt: $(FLOW)/5_1_grt.odb
+route: $(FLOW)/5_2_route.odb
+final: $(FLOW)/6_final.odb $(FLOW)/reports/6_final_clock.rpt
+gds: $(FLOW)/6_final.gds
+layout-image: $(FLOW)/reports/6_final.png
+
+$(FLOW)/4_1_scan.odb: flow/scan_stitch.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/4_place.odb
+	$(call run_stage,4_1_scan,$(OPENROAD) flow/scan_stitch.tcl)
+
+$(FLOW)/4_2_cts.odb: flow/cts.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/4_1_scan.odb
+	$(call run_stage,4_2_cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW)/reports/%_clock.rpt: flow/clock_report.tcl $(FLOW)/%.odb
+	$(call run_stage,$*_clock,env CLOCK_STAGE=$* $(OPENROAD) flow/clock_report.tcl)
+
+$(FLOW)/5_1_grt.odb: flow/global_route.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/4_2_cts.odb
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW)/5_2_route.odb: flow/detail_route.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_1_grt.odb
+	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW)/6_final.odb: flow/final.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_2_route.odb
+	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+
+$(FLOW)/6_final.gds: flow/gds.py $(FLOW)/6_final.odb
+	$(call run_stage,6_gds,klayout -zz -rd flow_home=$(FLOW_HOME) -rd build_dir=$(FLOW) -r flow/gds.py)
+
+$(FLOW)/reports/6_final.png: flow/route_image.tcl $(FLOW)/6_final.odb
+	$(call run_stage,6_final_image,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/route_image.tcl)

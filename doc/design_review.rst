@@ -145,4 +145,7 @@ Second review
      - medium
      - Each reset synchronizer is followed by two more flops on its clock
        before any synchronous logic uses it.
-     - Sign-off crossings (reset scheme) on the final netlist.
+     - ``make check-reset``: every flip-flop with an asynchronous reset in the
+       synthesized netlist reaches synchronous logic only through two plain
+       flip-flops in series. It fails on a synchronizer with one retiming
+       flip-flop (``tests/cases/reset_one_stage.v``).
