@@ -66,3 +66,40 @@ pair back to back with pins facing outward.
 
 Not run at this stage: hold (clocks are ideal and scan inputs are not yet
 stitched), routing, parasitic extraction and every check after placement.
+
+Checks seen failing
+-------------------
+
+Each check of the flow was run once on a bad input in a scratch copy, and
+each stopped with an error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check
+     - what it printed
+   * - settings with ``max_signal_layer M8``
+     - ``make check-floorplan``
+     - ``routing_layers FAILED (signals M2-M8 ... top layer M7)``
+   * - ``tx_i[0]`` moved to the north edge
+     - ``make check-floorplan``
+     - ``pin_sides FAILED (tx_i[0] on north M5, expected west M4)``
+   * - an SDC exception on ``u_channel.req_qq_reg``
+     - constraints read in the floorplan stage
+     - stopped on the name that matches nothing
+   * - the ``tx_*`` input delays removed
+     - placement stage
+     - 33 unconstrained endpoints
+   * - the delay RAMs moved under the table banks
+     - floorplan stage
+     - a channel of 6.48 um
+   * - an instance added after ``global_connect``
+     - power grid stage
+     - 2 supply pins are open
+   * - a synchronizer bound removed
+     - constraints read in the floorplan stage
+     - the crossing check failed
+   * - a synchronizer with one retiming flop
+     - ``make check-reset``
+     - ``u_sync1 is retimed by u_retime, which reaches 2 flops``
