@@ -119,3 +119,34 @@ $(FLOW)/6_final.gds: flow/gds.py $(FLOW)/6_final.odb
 
 $(FLOW)/reports/6_final.png: flow/route_image.tcl $(FLOW)/6_final.odb
 	$(call run_stage,6_final_image,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/route_image.tcl)
+
+# Own checks that sign-off does not make
+.PHONY: xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check own-checks signoff
+
+# Run the four-state reset simulation on the RTL and the synthesized netlist
+xcheck-rtl:
+	tclsh scripts/xcheck.tcl rtl
+
+xcheck-netlist: $(FLOW)/1_synth.v
+	tclsh scripts/xcheck.tcl netlist $(FLOW)/1_synth.v
+
+# Flush a pattern through every scan chain of the final netlist
+scan-check:
+	tclsh scripts/scan_shift.tcl $(FLOW)/6_final.v $(FLOW)/reports/scan_chains.txt
+
+# Report the modulator loop's slack and the SLVT share on the routed database
+loop-vt-check:
+	env CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef timeout 1800 $(OPENROAD) scripts/check_loop_vt.tcl
+
+# Count placed cells and the core utilization on the routed database
+size-check:
+	env CHECK_DB=$(FLOW)/6_final.odb timeout 600 $(OPENROAD) scripts/check_size.tcl
+
+own-checks: check-reset xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check
+
+# Rebuild every result to GDS, then run sign-off and the own checks
+# The sign-off verdict comes first; the own checks run whatever it says.
+signoff: gds layout-image
+	-signoff run signoff/margao_etm.toml --out build/signoff/margao_etm -j $(THREADS)
+	$(MAKE) own-checks
+	python3 -c "import json, sys; verdict = json.load(open('build/signoff/margao_etm/report.json'))['verdict']; print('signoff:', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"

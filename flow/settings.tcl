@@ -80,6 +80,12 @@ set pin_pitch_south 0.48
 # Scan
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_clocks {clk hclk}
+set scan_core_chains 7
+set scan_sync_first {^u_channel\.u_\w+_sync\.meta_q}
+set scan_sync_second {^u_channel\.u_\w+_sync\.sync_q}
 
 # Power grid
 # Each strap layer is given as width, spacing, pitch and offset in um.
@@ -104,6 +110,45 @@ set max_clock_layer M7
 set layer_adjustment 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_R}
 set worst_path_count 20
+
+# Clock tree
+# BUFx12 at the root and BUFx8 or BUFx12 below keep the 0.9 ns clock's insertion low on the M5 estimate. A cluster of 20 flops within 20 um loads a leaf with about 20 fF, well inside the 60 ps clock slew at TT.
+set sram_clock_pins {clk rclk wclk}
+# A delay RAM hangs 50 fF of clock pins on one buffer, which a BUFx8 drove with 73 ps of slew at TT.
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 20
+set cts_leaf_tolerance 10
+set cts_setup_margin 10
+set cts_repair_tns 100
+# The fast corner reads hold a few ps worse once the wires are extracted, so repair keeps a margin.
+set hold_margin 10
+set hold_buffer_percent 20
+set clock_port_window 30
+
+# Global routing
+# M2 carries most pin access under the M1 rails, so it keeps the most spare room.
+set grt_layer_adjustments {M2 0.45 M3 0.3 M4-M7 0.2}
+set grt_congestion_iterations 100
+set grt_setup_margin 5
+set grt_repair_tns 100
+# Extraction read a scan link's hold 15 ps worse than the global routes did, so repair there keeps a wider margin.
+set grt_hold_margin 25
+# Detailed routing takes about half an hour, and extracted setup came out only 7 ps better than the global routes showed, so a worse design is repaired first.
+set grt_worst_setup_to_route -30
+# Every Vt implant needs its own fill, so the list is built for both flavours in use.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# Detailed routing
+set droute_end_iteration 64
+set rcx_rules $kit_dir/rcx_patterns.rules
 
 # Read the kit for OpenROAD
 # The standard cells are read first so that the session works in ps and fF, as the constraints do.
@@ -143,3 +188,4 @@ proc read_constraints {mode} {
   }
   puts "constraints: read $mode"
 }
+

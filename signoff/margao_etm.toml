@@ -3,10 +3,14 @@ include = "signoff/margao_etm.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; -D layout=FOLDER judges a saved copy instead
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # functional and scan shift modes
 [[mode]]
@@ -50,17 +54,28 @@ reason = "scan_mode bypasses the reset synchronizers with the pins, which the te
 # command channel handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_channel.req_q", "u_channel.ack_q", "u_core_flag_reset.release_q"]
-reason = "four-phase request and acknowledge, and the core-in-reset flag, each through a two-flop synchronizer"
+from = ["u_channel.req_q_reg", "u_channel.ack_q_reg"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+# core-in-reset flag into the core
+[[crossing]]
+scheme = "reset"
+from = ["u_core_flag_reset.release_q[1]_reg"]
+reason = "the slave's flag that the core is in reset, retimed on hclk, reaches the core through a two-flop synchronizer so that the core arms only after the slave has seen its reset"
 
 # command and response words
 [[crossing]]
 scheme = "qualified"
-from = ["u_channel.write_q", "u_channel.addr_q", "u_channel.wdata_q", "u_channel.rdata_q"]
+from = ["u_channel.write_q_reg", "u_channel.addr_q[*]_reg", "u_channel.wdata_q[*]_reg", "u_channel.rdata_q[*]_reg"]
 reason = "the words are held stable from request to acknowledge and captured only after the synchronized handshake"
 
 # AHB inputs that the slave never reads
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot"]
-reason = "bursts run as single accesses and protection is not used, so both are ignored as the interface describes"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "bursts run as single accesses and protection is not used, so both are ignored as the interface describes; NONSEQ and SEQ both start a transfer and IDLE and BUSY none, so only htrans[1] is read"
+
+# power from the steady window of the sustained workload
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

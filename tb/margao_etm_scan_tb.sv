@@ -46,6 +46,7 @@ module margao_etm_scan_tb;
   bit [CHAINS-1:0] pattern [MAX_CYCLES];
   logic [31:0] lfsr [CHAINS];
   int          cycles;
+  int          setting;
   int          longest;
   int          failures;
 
@@ -79,51 +80,8 @@ module margao_etm_scan_tb;
     .scan_out  (scan_out)
   );
 
-  initial begin
-    clk = 1'b0;
-    hclk = 1'b0;
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    tx_i = '0;
-    tx_q = '0;
-    tx_valid = 1'b0;
-    hsel = 1'b0;
-    haddr = '0;
-    htrans = '0;
-    hwrite = 1'b0;
-    hsize = 3'd2;
-    hburst = '0;
-    hprot = '0;
-    hwdata = '0;
-    hready = 1'b1;
-    scan_en = 1'b1;
-    scan_mode = 1'b1;
-    scan_in = '0;
-    failures = 0;
-
-    // Read the chains
-    longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
-          !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
-        $display("scan: FAIL, no +length%0d or +invert%0d", chain, chain);
-        $finish;
-      end
-      if (length[chain] > longest) longest = length[chain];
-      lfsr[chain] = 32'h8e3f_5a01 + 32'h0101_2357 * chain;
-      compared[chain] = 0;
-      mismatches[chain] = 0;
-    end
-
-    // Fill the whole chain twice over, so that each flop carries both values
-    cycles = 2 * longest + FLUSH_EXTRA;
-    if (cycles > MAX_CYCLES) begin
-      $display("scan: FAIL, %0d shift cycles exceed the bench's %0d", cycles, MAX_CYCLES);
-      $finish;
-    end
-    $display("scan: shifting %0d cycles at %0.1f ns, longest chain %0d", cycles, PERIOD, longest);
-
-    // Shift with both clocks in phase
+  // Shift with both clocks in phase
+  task automatic shift();
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
@@ -152,6 +110,60 @@ module margao_etm_scan_tb;
       clk = 1'b0;
       hclk = 1'b0;
     end
+  endtask
+
+  initial begin
+    // Enter shift mode with the resets released
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    tx_i = '0;
+    tx_q = '0;
+    tx_valid = 1'b0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = '0;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = '0;
+    hprot = '0;
+    hwdata = '0;
+    hready = 1'b1;
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    scan_in = '0;
+    failures = 0;
+
+    // Read the chains
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), setting)) begin
+        $display("scan: no +length%0d", chain);
+        failures++;
+      end
+      length[chain] = setting;
+      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), setting)) begin
+        $display("scan: no +invert%0d", chain);
+        failures++;
+      end
+      invert[chain] = setting != 0;
+      if (length[chain] > longest) longest = length[chain];
+      lfsr[chain] = 32'h8e3f_5a01 + 32'h0101_2357 * chain;
+      compared[chain] = 0;
+      mismatches[chain] = 0;
+    end
+
+    // Fill the whole chain twice over, so that each flop carries both values
+    cycles = 2 * longest + FLUSH_EXTRA;
+    if (cycles > MAX_CYCLES) begin
+      $display("scan: %0d shift cycles exceed the testbench's %0d", cycles, MAX_CYCLES);
+      failures++;
+    end
+    if (failures == 0) begin
+      $display("scan: shifting %0d cycles at %0.1f ns, longest chain %0d", cycles, PERIOD, longest);
+      shift();
+    end
 
     // Give the verdict
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -162,7 +174,7 @@ module margao_etm_scan_tb;
     if (failures == 0) begin
       $display("scan: PASS");
     end else begin
-      $display("scan: FAIL, %0d chains", failures);
+      $display("scan: FAIL, %0d failures", failures);
     end
     $finish;
   end
