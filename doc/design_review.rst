@@ -98,7 +98,9 @@ First review
        about 300 ps of slew and 145 ps of unbalanced delay.
      - medium
      - SRAM clocks are never gated and hang on the register tree.
-     - Sign-off timing (electrical, clocks) on the routed database.
+     - Sign-off ``clocks`` and ``electrical`` on the routed database: both
+       passed in the first complete run, with 30.6 ps of clock slew at TT
+       and the SRAM clock pins hung on the register tree.
    * - R11
      - The ceiling of 100,000 cells in the limits lets a netlist of 150,000
        cells pass the size check.

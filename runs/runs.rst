@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow, newest last. Setup figures are at the SS
-corner in functional mode; before the clock tree the clocks are ideal. A dash
-means the stage that gives the figure was not reached.
+corner in functional mode and hold at FF; before the clock tree the clocks
+are ideal. Area is OpenROAD's design area (cells, taps and macros) for the
+placement runs and sign-off's standard-cell area for the full pass. An empty
+cell means the stage that gives the figure was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -41,3 +43,14 @@ means the stage that gives the figure was not reached.
      - 47,742
      - 7,631
      - ``trial_placement.rst``
+   * - first full pass
+     - 80100aa
+     - GDS, sign-off
+     - -9.0
+     - -17.0
+     - -7.6
+     - 0
+     - 0
+     - 52,177
+     - 6,738
+     - ``first_signoff.rst``

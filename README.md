@@ -9,29 +9,41 @@ towards the RF DAC path, delayed by the envelope latency plus a programmed 0 to
 511 samples. It is one flat ASAP7 hard macro at 1.1 GHz with an AHB-Lite slave
 on the 400 MHz fabric clock.
 
-![placed layout](runs/4_place.png)
+![routed layout](runs/6_final.png)
 
-The block is **not signed off**. The design is complete at full size and placed;
-clock tree, routing, GDS and the full sign-off run are the next work.
+The block is **not signed off**. It has been taken through GDS and the
+complete sign-off run; setup and hold miss by under 10 ps on six endpoints,
+and the IR drop item stands open on a limit that counts more SRAM power than
+the requirements do. The RTL is frozen at commit 455807f.
 
 ## Targets
 
-Figures are from the runs named, at commit 1d07bed unless stated.
+Layout figures are from the first complete sign-off run (`signoff run
+signoff/margao_etm.toml`, flow scripts of commit 80100aa, recorded in
+`runs/signoff.csv`); bench figures hold for every commit since 455807f.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | placed WNS -15.6 ps, TNS -84 ps (ideal clocks) | `make place`, [trial placement](runs/trial_placement.rst) |
-| hold at FF | met | not measured yet (before the clock tree) | |
-| envelope latency | at most 36, equal after every reset | 32 in every run and segment | `signoff --only bench` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup slack -9.0 ps on 4 of 9,362 endpoints | sign-off `slack`, [record](runs/first_signoff.rst) |
+| hold at FF (and TT) | met | -7.6 ps (FF), -3.7 ps (TT) on 2 scan links | sign-off `slack` |
+| envelope latency | at most 36, equal after every reset | 32 in every run and segment | sign-off `bench` |
 | throughput | 1 sample and 2 codes a cycle | 1.000 and 2.000 | bench `test=workload` |
 | I/Q delay | L + D exactly | exact at D = 0, 1, 3, 4, 255, 511 and across live changes | bench `test=align`, `test=delay_change` |
-| bit-exact codes and I/Q | against the model | 11 of 11 runs pass | `signoff --only bench` |
-| size | about 50,000 placed cells | 47,742 before clock tree and scan stitching | `make place` |
-| outline | 2:1 from 54% utilization | core 164.16 x 82.08 um, 53.8% | `make place` |
-| SLVT share | at most 25% of cells | 14.0% placed | `make place` |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| signals on M1 to M7, IR drop at most 3% | | not measured yet | |
+| bit-exact codes and I/Q | against the model | 11 of 11 runs pass on RTL and both netlists | sign-off `bench`, `gatesim` |
+| size | about 50,000 placed cells | 52,177 placed (45,023 logic cells) | sign-off `placement`, `make size-check` |
+| outline | 2:1 from 54% utilization | core 164.16 x 82.08 um at 53.8% | [specification](doc/specification.rst), `make check-floorplan` |
+| SLVT share | at most 25% of cells | 14.3% | `make loop-vt-check` |
+| modulator loop slack | reported | +212.5 ps at SS | `make loop-vt-check` |
+| signals on M1 to M7 | | M2 to M7 used, none above | sign-off `routing` |
+| static IR drop | at most 3% per rail | 2.07% at the worst standard cell, 3.72% at a delay RAM pin (see below) | sign-off `ir` |
+| clock slew at TT | at most 60 ps | 30.6 ps | sign-off `clocks` |
+| power (workload, TT) | | 54.6 mW | sign-off `power` |
+| coverage | 90% lines and branches | 100% lines, 99.1% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
+| DRC, LVS | clean | no marker beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
+
+Figures that rest on the SRAMs' typical-only views (their paths, power and IR
+drop) are estimates.
 
 ## Using it
 
@@ -51,10 +63,17 @@ runs `signoff run signoff/margao_etm.toml --only lock,design,bench,coverage,muta
 takes the design through placement (`make place`, which fails on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an open supply pin), holds the placed database to the floorplan and scan
-targets (`make check-floorplan`) and runs `signoff run --early` on it.
+targets (`make check-floorplan`), checks the reset retiming
+(`make check-reset`) and runs `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`; `FD_TAPS` and
-`THREADS` (default 8) are make variables. Build output goes to `build/`.
+`make signoff` rebuilds everything from a clean checkout to GDS (about two
+hours on 8 threads), runs the complete sign-off and then the own checks:
+`xcheck-rtl` and `xcheck-netlist` (four-state reset simulation in Icarus),
+`scan-check` (a pattern flushed through all eight chains of the final
+netlist), `loop-vt-check` (loop slack and SLVT share), `size-check` (placed
+cells and utilization) and `check-reset`. Stage targets: `synth`,
+`floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `gds`.
+`FD_TAPS` and `THREADS` (default 8) are make variables.
 
 ## Layout of the repository
 
@@ -62,30 +81,31 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place`; `FD_TAPS` and
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `models/` | own behavioural models of the two SRAM kinds |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the benches of the own checks |
 | `model/` | the NumPy reference model, its checks and the vector generator |
-| `tests/cases/` | generated vectors |
+| `tests/cases/` | generated vectors and the netlist that the reset check must reject |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts by stage, and own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification |
 | `runs/` | run table, run records, report excerpts and pictures |
 
 ## Closed and open
 
-Closed: specification, interface and review table; model and vectors; full
-RTL at `FD_TAPS` = 4; testbench with all review findings R1 to R10 and the
-second review's cases covered where a port can show them; constraints for both
-modes; flow through placement with placed setup within 5% of the period.
+Closed: specification, interface and review table; model and vectors; RTL
+at `FD_TAPS` = 4, frozen at 455807f; testbench covering review findings R1
+to R10 and the second review's cases; constraints for both modes; flow to
+GDS with scan chains, clock tree and routing; the complete sign-off run,
+recorded.
 
-Open:
-- Clock tree, scan stitching, routing, GDS and the complete sign-off run.
-- The CORDIC iteration paths miss 909 ps by up to 15.6 ps after placement.
-- The configuration registers are enable flip-flops on the free clock; the
-  planned clock gate on them is not built.
-- Three mutants survive that no port can show: a CORDIC bit that no input
-  reaches, the core's command-word copy enable (the guard keeps the bus quiet
-  past any command), and the datapath clock-gate enable (power only). The
-  reasons are in `doc/verification.rst`.
-- No full sign-off run has been made yet, so `signoff/pending` does not exist;
-  R10 is covered only once the routed database is timed.
+Open (each stands in `signoff/pending`):
+- Setup at SS misses by 9.0 ps on 4 endpoints and hold by 7.6 ps on 2 scan
+  links; an ECO stage on the routed database is the next step.
+- IR drop: the locked `macro_mw` is added to each SRAM's own Liberty power,
+  so the analysis counts 5.1 to 8.1 mW per SRAM against the requirements' 2
+  mW. The limit misstates the requirements; the worst standard cell sees
+  2.07%.
+
+Also open: the configuration registers are enable flip-flops on the free
+clock (the planned clock gate on them is not built), and three mutants
+survive that no port can show (reasons in `doc/verification.rst`).
