@@ -88,7 +88,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "The Regularized Fast Hartley Transform, chapter on the CORDIC arithmetic unit and its accuracy considerations"
+      "The Regularized Fast Hartley Transform, chapter 7, sections 7.2 (Accuracy Considerations) and 7.4 (CORDIC Approach)"
     ]
   }
 }

@@ -87,9 +87,12 @@ always runs, so a gap in the valid stream is processed as a zero sample.
 CORDIC magnitude
 ~~~~~~~~~~~~~~~~
 
-The CORDIC follows the vectoring mode of the pipelined CORDIC arithmetic unit
-in *The Regularized Fast Hartley Transform*, chapter "The CORDIC arithmetic
-unit", and its guard-bit analysis in the section on accuracy considerations.
+The CORDIC follows the pipelined CORDIC of *The Regularized Fast Hartley
+Transform*, chapter 7 (Design of Arithmetic Unit for Resource-Constrained
+Solution), section 7.4 (CORDIC Approach), here in vectoring mode. Its rule
+for L-bit accuracy is L iterations with two guard bits on the MSB and log2 L
+on the LSB, which for the 16-bit magnitude gives 16 iterations, 2 MSB and 4
+LSB guard bits.
 
 1. Fold to the first quadrant: ``x = |I| << 4`` and ``y = |Q| << 4`` in signed
    22 bits. The magnitude of -32768 is 32768, which fits.
@@ -183,7 +186,10 @@ The coefficients sum to 32,768, so the earlier phase has a DC gain of exactly
 one. They were fitted for a passband edge of 0.2 and a stopband edge of 0.3 of
 the output rate, where the filter has 0.6% ripple and 44.8 dB of rejection.
 
-Guard bits. A pre-added pair is 17 bits unsigned. The positive coefficients
+Guard bits. The word grows by up to one bit with each stage of adders, as
+section 7.2 (Accuracy Considerations) of the same book sets out for its
+butterfly, so the registers widen along the filter. A pre-added pair is 17
+bits unsigned. The positive coefficients
 sum to 49,599 and the negative ones to -16,831, so the accumulator lies
 between -16,831 x 131,070 and 49,599 x 131,070, within a signed 34-bit word.
 After rounding, z0 lies between -33,661 and 99,196, which needs a signed 18-bit
