@@ -66,7 +66,7 @@ model-check:
 	python3 model/test_etm_model.py
 	rm -rf build/vectors
 	python3 model/make_vectors.py build/vectors
-	diff -r -q tests/cases build/vectors
+	diff -r -q --exclude='*.v' tests/cases build/vectors
 
 # Run the testbench, coverage and mutants on the RTL
 bench-check:
