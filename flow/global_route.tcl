@@ -26,14 +26,20 @@ puts "grt: no overflow"
 estimate_parasitics -global_routing
 puts [format "grt: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair on routed wires
-puts "grt: repair_design and repair_timing"
+# Repair setup on routed wires
+puts "grt: repair_design and repair_timing setup"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -skip_crit_vt_swap
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+
+# Repair hold on placement estimates
+# Incremental routing reroutes after every hold buffer, which kept thousands of them running for over ten minutes here. Hold repair runs on placement estimates instead, and the block is routed again in seconds.
+puts "grt: repair_timing hold, margin $grt_hold_margin ps"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion_hold.rpt -congestion_iterations $grt_congestion_iterations -verbose
 puts "grt: no overflow after repair"
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -212,9 +212,20 @@ puts "scan: every scan flop is on a chain, wrote $reports/scan_chains.txt"
 detailed_placement
 check_placement -verbose
 
-# Report timing with the links in place
+# Buffer the scan enable
+# Both modes hold scan_en constant, so repair_design would leave its one port buffer driving every SE pin. The case analysis is lifted for this repair only.
 set_wire_parasitics
 read_constraints func
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+set_case_analysis 0 [get_ports $scan_enable_port]
+set port_buffer_inst [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set se_loads [llength [[[$port_buffer_inst findITerm Y] getNet] getITerms]]
+puts "scan: $scan_enable_port port buffer drives [expr {$se_loads - 1}] pins after repair"
+
+# Report timing with the links in place
 estimate_parasitics -placement
 stage_summary scan
 

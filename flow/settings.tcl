@@ -135,7 +135,7 @@ set grt_congestion_iterations 100
 set grt_setup_margin 5
 set grt_repair_tns 100
 # Extraction read a scan link's hold 15 ps worse than the global routes did, so repair there keeps a wider margin.
-set grt_hold_margin 25
+set grt_hold_margin 20
 # Detailed routing takes about half an hour, and extracted setup came out only 7 ps better than the global routes showed, so a worse design is repaired first.
 set grt_worst_setup_to_route -30
 # Every Vt implant needs its own fill, so the list is built for both flavours in use.
