@@ -54,3 +54,14 @@ cell means the stage that gives the figure was not reached.
      - 52,177
      - 6,738
      - ``first_signoff.rst``
+   * - second route
+     - 1ea5e84
+     - GDS, sign-off
+     - 6.2
+     - 0
+     - -2.0
+     - 0
+     - 0
+     - 55,095
+     - 6,915
+     - ``second_signoff.rst``
