@@ -28,7 +28,7 @@ define run_stage
 	@mkdir -p $(LOGS) $(FLOW)/reports
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E "^(synth|floorplan|scan|pdn|place|constraints|image|cts|clock|grt|route|final|gds):|Error|ERROR"; \
+	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E "^(synth|floorplan|scan|pdn|place|constraints|image|cts|clock|grt|route|eco|final|gds):|Error|ERROR"; \
 	status=$${PIPESTATUS[0]}; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(LOGS)/$(1).time; \
 	echo "flow: $(1) took $$(cut -d' ' -f2 $(LOGS)/$(1).time) s, exit $$status"; \
@@ -86,12 +86,13 @@ check-reset: $(FLOW)/1_synth.v
 ci: model-check bench-check place check-floorplan check-reset early-check
 
 # Back end
-.PHONY: scan cts grt route final gds layout-image
+.PHONY: scan cts grt route eco final gds layout-image
 
 scan: $(FLOW)/4_1_scan.odb
 cts: $(FLOW)/4_2_cts.odb $(FLOW)/reports/4_2_cts_clock.rpt
 grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_2_route.odb
+eco: $(FLOW)/5_3_eco.odb
 final: $(FLOW)/6_final.odb $(FLOW)/reports/6_final_clock.rpt
 gds: $(FLOW)/6_final.gds
 layout-image: $(FLOW)/reports/6_final.png
@@ -111,7 +112,10 @@ $(FLOW)/5_1_grt.odb: flow/global_route.tcl flow/summary.tcl $(SETTINGS) $(CONSTR
 $(FLOW)/5_2_route.odb: flow/detail_route.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_1_grt.odb
 	$(call run_stage,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW)/6_final.odb: flow/final.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_2_route.odb
+$(FLOW)/5_3_eco.odb: flow/eco.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_2_route.odb
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/6_final.odb: flow/final.tcl flow/summary.tcl $(SETTINGS) $(CONSTRAINTS) $(FLOW)/5_3_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(FLOW)/6_final.gds: flow/gds.py $(FLOW)/6_final.odb
@@ -119,6 +123,61 @@ $(FLOW)/6_final.gds: flow/gds.py $(FLOW)/6_final.odb
 
 $(FLOW)/reports/6_final.png: flow/route_image.tcl $(FLOW)/6_final.odb
 	$(call run_stage,6_final_image,env QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/route_image.tcl)
+
+# Hand-off views
+# They are built from the routed database in HANDOFF_SRC into HANDOFF_BUILD, and 'make handoff' copies them to handoff/.
+.PHONY: handoff handoff-views
+
+HANDOFF_SRC ?= $(FLOW)
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_TEXT := margao_etm.lef $(foreach corner,$(HANDOFF_CORNERS),margao_etm_$(corner).lib) \
+  $(foreach case,$(HANDOFF_CASES),margao_etm_$(case).sdc)
+HANDOFF_PACKED := margao_etm.gds.gz margao_etm.spef.gz margao_etm.v.gz margao_etm_pg.v.gz
+HANDOFF_ENV := env HANDOFF_SRC=$(HANDOFF_SRC) HANDOFF_BUILD=$(HANDOFF_BUILD)
+
+# Run a hand-off session with its log
+define handoff_session
+	@mkdir -p $(HANDOFF_BUILD)/logs
+	@echo "handoff: $(1) started"
+	@$(HANDOFF_ENV) $(2) 2>&1 | tee $(HANDOFF_BUILD)/logs/$(1).log | grep --line-buffered -E "^handoff:|Error|ERROR"; \
+	exit $${PIPESTATUS[0]}
+endef
+
+handoff-views: $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_TEXT) $(HANDOFF_PACKED)) \
+  $(foreach case,$(HANDOFF_CASES),$(HANDOFF_BUILD)/$(case).replayed)
+
+handoff: handoff-views
+	@mkdir -p handoff
+	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_TEXT) $(HANDOFF_PACKED)) handoff/
+
+$(HANDOFF_BUILD)/margao_etm.lef $(HANDOFF_BUILD)/margao_etm.v $(HANDOFF_BUILD)/margao_etm_pg.v &: flow/handoff_views.tcl $(SETTINGS) $(HANDOFF_SRC)/6_final.odb
+	$(call handoff_session,views,$(OPENROAD) flow/handoff_views.tcl)
+
+# Resolve one mode's constraints at one corner, then replay them in a session of their own
+$(HANDOFF_BUILD)/margao_etm_%.sdc: flow/handoff_sdc.tcl flow/handoff_slack.tcl $(SETTINGS) $(CONSTRAINTS) $(HANDOFF_SRC)/6_final.odb
+	$(call handoff_session,sdc_$*,env HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/handoff_sdc.tcl)
+
+$(HANDOFF_BUILD)/%.replayed: flow/handoff_check.tcl flow/handoff_slack.tcl $(HANDOFF_BUILD)/margao_etm_%.sdc
+	$(call handoff_session,replay_$*,env HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/handoff_check.tcl)
+	@touch $@
+
+# Write the timing model of one corner from the functional constraints
+$(HANDOFF_BUILD)/margao_etm_%.lib: flow/handoff_liberty.tcl $(HANDOFF_BUILD)/margao_etm_func_%.sdc
+	$(call handoff_session,liberty_$*,env HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_liberty.tcl)
+
+# Pack the large views
+# gzip -n leaves out the name and time, so a rebuild gives the same bytes. The SPEF is written with the final database.
+$(HANDOFF_BUILD)/margao_etm.gds.gz: $(HANDOFF_SRC)/6_final.gds
+	gzip -n -c $< > $@
+
+$(HANDOFF_BUILD)/margao_etm.spef.gz: $(HANDOFF_SRC)/6_final.odb
+	gzip -n -c $(HANDOFF_SRC)/6_final.spef > $@
+
+$(HANDOFF_BUILD)/%.v.gz: $(HANDOFF_BUILD)/%.v
+	gzip -n -c $< > $@
 
 # Own checks that sign-off does not make
 .PHONY: xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check own-checks signoff
@@ -134,19 +193,36 @@ xcheck-netlist: $(FLOW)/1_synth.v
 scan-check:
 	tclsh scripts/scan_shift.tcl $(FLOW)/6_final.v $(FLOW)/reports/scan_chains.txt
 
-# Report the modulator loop's slack and the SLVT share on the routed database
+# Report the modulator loop, the DWA pointer and the SLVT share of the routed database
 loop-vt-check:
-	env CHECK_DB=$(FLOW)/6_final.odb CHECK_SPEF=$(FLOW)/6_final.spef timeout 1800 $(OPENROAD) scripts/check_loop_vt.tcl
+	env CHECK_DB=$(or $(CHECK_DB),$(FLOW)/6_final.odb) CHECK_SPEF=$(or $(CHECK_SPEF),$(FLOW)/6_final.spef) \
+	  CHECK_REPORT=runs/loop_report.rst timeout 1800 $(OPENROAD) scripts/check_loop_vt.tcl
 
 # Count placed cells and the core utilization on the routed database
 size-check:
 	env CHECK_DB=$(FLOW)/6_final.odb timeout 600 $(OPENROAD) scripts/check_size.tcl
 
-own-checks: check-reset xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check
+# Measure the envelope latency and the I/Q delay on the RTL and the final netlist, and write their record
+# The netlist's commit defaults to the checkout's, which holds after make signoff has rebuilt it.
+LATENCY_NETLIST ?= $(FLOW)/6_final.v
+LATENCY_NETLIST_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: latency-check
+latency-check:
+	tclsh scripts/latency_check.tcl rtl
+	env NETLIST_COMMIT="$(LATENCY_NETLIST_COMMIT)" tclsh scripts/latency_check.tcl netlist $(LATENCY_NETLIST)
+	env LATENCY_COMMAND="make latency-check LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_NETLIST_COMMIT='$(LATENCY_NETLIST_COMMIT)'" \
+	  tclsh scripts/latency_check.tcl report runs/latency_alignment.rst
 
-# Rebuild every result to GDS, then run sign-off and the own checks
+# Run every bench entry with the configuration gate monitor bound into etm_config
+.PHONY: gate-check
+gate-check:
+	tclsh scripts/gate_check.tcl
+
+own-checks: check-reset xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check latency-check gate-check
+
+# Rebuild every result to GDS and the hand-off views, then run sign-off and the own checks
 # The sign-off verdict comes first; the own checks run whatever it says.
-signoff: gds layout-image
+signoff: gds layout-image handoff-views
 	-signoff run signoff/margao_etm.toml --out build/signoff/margao_etm -j $(THREADS)
 	$(MAKE) own-checks
 	python3 -c "import json, sys; verdict = json.load(open('build/signoff/margao_etm/report.json'))['verdict']; print('signoff:', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"

@@ -2,7 +2,8 @@ margao-etm design review
 ========================
 
 The plan was reviewed against the requirements before design work started,
-and again later by reading the plan and the requirements alone. Each finding
+and twice later by reading the plan and the requirements alone; the third
+review also read the landed layout records. Each finding
 below has its failing case, its severity, the change made to the design (or
 the reason for none) and the test or run that covers it. Runs of the
 top-level testbench are named by their ``+test`` argument.
@@ -151,3 +152,76 @@ Second review
        synthesized netlist reaches synchronous logic only through two plain
        flip-flops in series. It fails on a synchronizer with one retiming
        flip-flop (``tests/cases/reset_one_stage.v``).
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The die was 168.48 x 86.40 um, an aspect of 1.95, where the outline
+       must be a 2:1 rectangle.
+     - medium
+     - The core stays 164.16 x 82.08 um from 54% utilization. The pin margin
+       is 2.16 um west and east and 1.08 um north and south, so the die is
+       168.48 x 84.24 um (14,193 um2, aspect 2.00). The macros move inward to
+       the M4 track grid, under one row from the core edge.
+     - Sign-off goals ``die_area_um2`` and ``die_aspect_ratio``;
+       ``make check-floorplan`` (``die_outline``).
+   * - P2
+     - The worst static drop was at a delay RAM's supply pin (3.73% with
+       the old SRAM allowance). No core M7 strap crossed that RAM, so its
+       8.7 mA ran 9 um sideways in the M6 straps.
+     - high
+     - Each SRAM gets M7 straps at 2.7 um over it, joined to the M6 straps
+       below and the M8 straps above. M7, M8 and M9 run at 10.8 um, so every
+       SRAM has an M9 pair over it.
+     - Sign-off ``ir`` on both rails.
+   * - P3
+     - Hold missed by 2.0 ps at FF on ``u_table_bank1.u_macro/addr_in[1]``,
+       where the SRAM needs 50 ps of hold.
+     - medium
+     - A hold ECO stage repairs the routed block on extracted wires with a
+       5 ps margin, using the HB delay cells, and reroutes only the changed
+       nets.
+     - Sign-off ``slack`` at every corner; ``flow/eco.tcl`` log.
+   * - P4
+     - One port buffer drove all 4,559 scan-enable pins (43 ns slew).
+     - high
+     - The scan stage buffers ``scan_en`` with the case analysis lifted, so
+       the enable gets a buffer tree that both modes time.
+     - Sign-off ``electrical`` in both modes; ``make scan-check``.
+   * - P5
+     - About 6,500 hold buffers, most on scan links, took the block to 55,095
+       placed cells against about 50,000.
+     - medium
+     - The chains are reordered by clock leaf once the tree is built, and
+       hold repair may use one HB delay cell where it strung two or three
+       buffers.
+     - ``make size-check`` (cells by kind); ``cts:`` log line that counts the
+       links between leaves.
+   * - P6
+     - 310 ps of insertion and 86 ps of skew at TT on a 168 x 86 um block.
+     - medium
+     - Leaf clusters of 30 flops within 30 um in place of 20 within 20, which
+       took 90 buffers out of the tree built at placement.
+     - ``flow/clock_report.tcl`` report per corner (registers and SRAMs).
+   * - P7
+     - The plan gates the configuration registers, but no gate was built.
+     - low
+     - Two gates in the configuration unit, one for the pending set (enabled
+       on a register write) and one for the applied set (enabled on an
+       applying COMMIT), both also enabled during reset.
+     - Bench check on the gated registers in every run; coverage and mutants.
+   * - P8
+     - No database had been built by ``make signoff`` from a clean checkout.
+     - medium
+     - The released database is built that way.
+     - ``runs/`` record of the release run.

@@ -604,12 +604,47 @@ chains are stitched by location after global placement, chains 0 to 6 on
 ``scan_mode`` bypasses the reset synchronizers with the reset pins and forces
 the clock gates' test enable; ``scan_en`` selects the shift path.
 
-Clock gates (``ICGx2`` cells behind ``etm_clock_gate``) cover the datapath
-(ENABLE, one gate for each unit) and the four packing-register slots of the
-delay line (one edge in four each). Each gate drives enough flip-flops to get
-its own branch of the clock tree. The configuration registers (about 220
-flip-flops, loaded only on a write) are still enable flip-flops on the free
-clock; the plan gates them too, and that gate is not built yet.
+Clock gates (``ICGx2`` cells behind ``etm_clock_gate``) stop the clock of
+every group of flip-flops that loads only on a known condition. Each gate
+drives enough flip-flops to get its own branch of the clock tree, and every
+gate's test enable is ``scan_mode``, so all of them are open in scan mode.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - flip-flops
+   * - ``u_dp_gate_input`` to ``u_dp_gate_iq_delay``, one for each datapath
+       unit
+     - ``clk``
+     - ``dp_run``: the core reset, or ENABLE as applied, held open for two
+       edges after a stop
+     - the unit's registers
+   * - ``u_iq_delay.g_slot[s].u_slot_gate``, s = 0 to 3
+     - the delay line's datapath clock
+     - the datapath reset, or the slot's edge (one in four)
+     - one packing slot, 33 each
+   * - ``u_config.u_pending_gate``
+     - ``clk``
+     - the core reset, or any write but ENABLE and COMMIT, table writes
+       included (``write_now``)
+     - the pending FLOOR, SLEW, DELAY and coefficients, 105 at ``FD_TAPS`` = 4
+   * - ``u_config.u_apply_gate``
+     - ``clk``
+     - the core reset, or a COMMIT at the boundary that applies it
+       (``apply_commit``)
+     - the active bank and the applied FLOOR, SLEW, DELAY and coefficients,
+       106 at ``FD_TAPS`` = 4
+
+The two configuration gates take the registers' load conditions as their
+enables, and the core reset opens them so that the registers see it. The
+applied set therefore has no enable multiplexer. The pending set keeps one per
+register for the address decode: a write edge clocks the whole set, and each
+register that the write does not address reloads its own value. ENABLE and
+COMMIT writes never open the pending gate, and a COMMIT opens the applied gate
+only at the boundary that applies it.
 
 Size
 ----

@@ -5,8 +5,10 @@ The top-level testbench checks ``margao_etm`` at its ports. It reads a vector
 file written by the NumPy model, programs the block over AHB-Lite as a bus
 master would, drives one sample per ``clk`` cycle and compares every output
 cycle bit-exact with the model. Its expectations come from the specification
-and the interface description alone, and it never looks inside the design.
-Every timing reference is its own count of ``clk`` and ``hclk`` edges.
+and the interface description alone, and the runs that sign-off makes never
+look inside the design. Only the configuration gate check (below), which is
+built by hand, adds a monitor inside it. Every timing reference is the bench's
+own count of ``clk`` and ``hclk`` edges.
 
 Running the bench
 -----------------
@@ -225,6 +227,271 @@ about 35 seconds. R10 cannot be seen at the ports and is left to sign-off
 timing. The bench shows only its functional side, that the table can be written
 and read with the datapath stopped.
 
+Configuration gate check
+------------------------
+
+The pending and applied configuration registers sit behind their own clock
+gates in ``etm_config`` (margao-etm specification, section Scan and clock
+gating). The ports show only their effect, so this check binds a monitor
+into ``etm_config`` (``tb/etm_config_gate_check.sv``) and plays every run of
+the table above with it.
+
+The monitor takes both gate enables, the command word and both register sets
+at each falling edge of ``clk``. All of them come from ``clk`` flip-flops, so
+these are the values that the next rising edge sees. From the first edge in
+reset on, it judges every rising edge:
+
+- Each gated clock rises at most once in a ``clk`` cycle, always when its
+  enable is high, and never when its enable and ``scan_mode`` are both low.
+- A reset edge leaves both sets at their reset values.
+- The applied set (active bank, FLOOR, SLEW, DELAY and coefficients) changes
+  only on the edge at which a COMMIT write is answered. It then holds exactly
+  the pending set from before that edge, and the bank that the COMMIT names.
+- The pending set changes only on an edge that executes a register or table
+  write, and then only in the addressed register, which takes the written
+  data.
+
+A violation stops the run through the bench's own ``BENCH FAIL`` report, with
+the time and the edges. At the end of the run the bench prints what was
+checked, and fails if the monitor is not bound exactly once or saw no applying
+COMMIT.
+
+The sign-off tool rejects a bench that reaches inside the design, a ``bind``
+included, so the monitor is not among the bench files of ``design.json``. The
+bench takes it in with the define ``ETM_GATE_CHECK``:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+     --Mdir build/gate_check --top-module margao_etm_tb -o bench +define+ETM_GATE_CHECK \
+     models/fakeram7_256x32.sv models/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv \
+     rtl/*.sv tb/etm_config_gate_check.sv tb/margao_etm_tb.sv
+   build/gate_check/bench +test=commit +case=commit +period_ns=0.909
+
+Each plusargs entry of ``design.json`` is run in the same way. Netlist
+simulations and mutants run on a flat design with no ``etm_config`` instance,
+so the monitor is not bound there. For the netlists, the sign-off checks
+``equiv`` and ``rtl`` compare every register, its clock included, with the
+RTL.
+
+Every run passes. The counts below are from the build above on the RTL with
+the configuration gates (working tree on commit 92b000b). Writes include the
+table writes, which leave the pending set unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - applying COMMITs
+     - applied set held
+     - write edges
+     - pending set held
+     - reset edges
+   * - ``workload``
+     - 3
+     - 18,072
+     - 519
+     - 17,556
+     - 46
+   * - ``align``
+     - 7
+     - 16,227
+     - 518
+     - 15,716
+     - 46
+   * - ``delay_change``
+     - 7
+     - 15,652
+     - 519
+     - 15,140
+     - 46
+   * - ``reset_core``
+     - 10
+     - 18,276
+     - 537
+     - 17,749
+     - 203
+   * - ``reset_bus``
+     - 4
+     - 16,075
+     - 537
+     - 15,542
+     - 86
+   * - ``commit``
+     - 3
+     - 15,263
+     - 564
+     - 14,702
+     - 56
+   * - ``ahb``
+     - 13
+     - 21,598
+     - 593
+     - 21,018
+     - 46
+   * - ``extremes``
+     - 10
+     - 18,785
+     - 548
+     - 18,247
+     - 46
+   * - ``random``, seed 7
+     - 11
+     - 17,871
+     - 617
+     - 17,265
+     - 57
+   * - ``random``, seed 2
+     - 11
+     - 17,871
+     - 617
+     - 17,265
+     - 56
+   * - ``rewrite``
+     - 3
+     - 33,771
+     - 768
+     - 33,006
+     - 56
+
+The check was seen to fail on four changed copies of the RTL, built in the
+same way outside ``rtl/``. Every one of the 11 runs failed, with the first
+failure below. Built without the monitor, the runs fail only where the wrong
+value reaches a port or a read-back, many edges later, and some runs miss the
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - change
+     - first failure with the monitor
+     - same copy without it
+   * - ``etm_clock_gate`` passes ``clk`` ungated
+     - ``BENCH FAIL configuration gates: u_pending_gate pulsed with its enable
+       low`` at core edge 0
+     - COMMIT read-back at core edge 172
+   * - ``pending_load`` tied high
+     - ``pending set changed ... without a register write`` at core edge 179
+       to 185
+     - from core edge 1,201, ``reset_bus`` and ``rewrite`` pass
+   * - ``apply_load`` also on register writes
+     - ``applied bank and set changed ... without an applying COMMIT`` at core
+       edge 339 to 361
+     - from core edge 160 (a read-back) to 18,075 (latency search)
+   * - ``apply_commit`` without the boundary
+     - the same message at core edge 1,835 to 5,955
+     - output mismatches from core edge 1,601 in 9 runs, the delay RAM
+       model's assertion in ``delay_change``, ``align`` passes
+
+Latency and I/Q alignment
+-------------------------
+
+A separate testbench, ``margao_etm_latency_tb``, measures the envelope latency
+and the I/Q delay at DELAY 0, 1, 255 and 511 without the model, on the RTL and
+on the final netlist. Run it with:
+
+.. code-block:: sh
+
+   make latency-check
+   make latency-check LATENCY_NETLIST=PATH LATENCY_NETLIST_COMMIT=HASH
+
+The RTL runs in Icarus with the memory models and the clock gate model, in
+about 4 seconds. The netlist runs in Icarus with models of the kit cells, the
+same as in the four-state reset check, with ``scan_mode`` and ``scan_en`` held
+at 0. It takes about 12 minutes, because two instances of the netlist are
+simulated. The netlist's commit defaults to that of the checkout, which is
+right only after ``make signoff`` has rebuilt the netlist, so give it for any
+other netlist. When both runs pass, the target writes the run record
+*Envelope latency and I/Q alignment* in ``runs/`` with the commands, the
+netlist and its commit.
+
+Two instances of ``margao_etm`` run side by side on the same clocks, resets
+and bus. Both get the same stream of marked samples, in which I and Q carry
+the number of the ``clk`` edge that captures the sample, ten bits each
+between -512 and 511, and every seventh sample is invalid. The bench loads
+both table banks with a straight line (value 256a, slope 256) and programs
+FLOOR 2.0 (0x1000) and the fractional-delay set -2, 0, 2, 2 (0x8000, 0,
+0x7FFF, 0x7FFF). Forty-eight samples after these are in force, the device
+under test gets one impulse, I = Q = -32768, in place of a marked sample.
+
+Envelope latency. The figure is the first ``clk`` edge at which the two
+``sm_enable`` words differ, less the edge at which the input register
+captured the impulse. Every marked sample shapes to the floor, and the
+impulse shapes to 65,535. At the first code pair that carries the impulse,
+its only path is the halfband tap of y[n] (-881/65,536), which the -2
+coefficient turns into a step of +1,651 on x0 alone. Either c0 changes, or
+e0 grows by 1,651 and raises v1 by 3,302, so that c1 changes. Codes that
+differ give masks of different weight, so the words differ at exactly the
+edge of the impulse plus L, whatever the requantizer state. A difference
+before that edge fails the row.
+
+I/Q delay. The figure is the delay of the impulse from the input register to
+the ``dac_*`` register. Every other valid sample that reaches ``dac_i`` and
+``dac_q`` is identified by its mark and must show the same delay. Every
+``dac_*`` cycle from the first judged sample to 32 samples past the impulse
+must also equal the input at L + D (``dac_valid``, and I and Q, or zero while
+invalid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - reset
+     - DELAY
+     - I/Q judged from
+   * - ``rst_n``
+     - ``rst_n`` low for 8 cycles with the inputs idle, released a quarter
+       period after a ``clk`` edge
+     - applied by a COMMIT after the reset
+     - the first sample after the reset at D = 0, otherwise the first after
+       the COMMIT is answered
+   * - ``rst_n_short``
+     - ``rst_n`` low for 3 cycles in mid-stream, falling on the ``hclk``
+       phase and released 0.15 ns before a ``clk`` edge
+     - as for ``rst_n``
+     - as for ``rst_n``
+   * - ``enable``
+     - ENABLE 0, the pending set and a COMMIT, then ENABLE 1
+     - in force from the first sample of the start
+     - the first sample of the start, core edge 64k + 1
+
+Each row prints one line, for example::
+
+   latency: result reset=enable delay=511 envelope=32 expected_envelope=32 iq=543 expected_iq=543 iq_min=543 iq_max=543 iq_samples=71 iq_cycles=83 iq_mismatches=0 status=PASS
+
+A row fails on a latency other than 32, an I/Q delay other than 32 + D, a
+mismatched ``dac_*`` cycle, an unknown output, a bus response other than
+OKAY, or bus responses that differ between the two instances. The script
+fails on a missing or repeated row, on any line that the bench did not
+print, and on a time-out. ``EXPECT_LATENCY=N`` (plusarg
+``+expect_latency=N``) sets another expected latency.
+
+The check was run once on each of these bad inputs and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - command
+     - what it reported
+   * - expected latency 31
+     - ``EXPECT_LATENCY=31 tclsh scripts/latency_check.tcl rtl``
+     - every row failed, ``envelope=32 expected_envelope=31 iq=32
+       expected_iq=31``, 347 of 347 cycles mismatched in the first row
+   * - RTL copy with one more register behind the shaper's route stage, its
+       fill bit unchanged
+     - ``tclsh scripts/latency_check.tcl rtl COPY``, COPY holding the
+       changed ``rtl/``
+     - every row failed with ``envelope=33``, while the I/Q delay stayed
+       exact
+   * - copy of the second routed database's netlist with the D input of
+       ``u_config.delay_q[8]_reg`` tied to 0
+     - ``tclsh scripts/latency_check.tcl netlist COPY``
+     - the three rows at DELAY 511 failed with ``iq=287 expected_iq=543``
+       and every judged cycle mismatched, while the rows at DELAY 0, 1 and
+       255 passed
+
 Mutants
 -------
 
@@ -233,13 +500,19 @@ more in control logic, and repeats the runs above on each. You can run it with:
 
 .. code-block:: sh
 
-   signoff run signoff/margao_etm.toml --only coverage,mutants
+   signoff run signoff/margao_etm.toml --only lock,design,bench,coverage,mutants -j 4
 
-With the current runs the benches catch 29 of the 30 and 18 of the 20, where
-the limits are 85% and 70%. Mutants that the tool proves equivalent, or sets
-aside because they act only in scan mode, are replaced by new draws. The table
-lists every mutant that has survived a run of the check and its answer.
-Numbers are those of ``mutants/mutants.csv`` in the check's output.
+On the RTL with the configuration gates (working tree on commit 92b000b) the
+benches catch 28 of the 30 and 18 of the 20, where the limits are 85% and 70%.
+Before the gates they caught 29 and 18. The gates changed the draw, which now
+holds a halfband mutant that no input reaches (31 below). Of the 12 mutants
+in the logic of ``u_config``, only 97 survives, as before, and those on the
+terms of the gate enables (``write_now``, ``apply_commit`` and ``boundary``)
+are caught. Mutants that the tool proves equivalent, or sets aside because
+they act only in scan mode or on idle SRAM pins, are replaced by new draws.
+The table lists every mutant that has survived a run of the check and its
+answer. Numbers are those of ``mutants/mutants.csv`` in the latest run's
+output.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +528,10 @@ Numbers are those of ``mutants/mutants.csv`` in the check's output.
        edge before the retimed reset rises, with the data phase still held.
        The mutant drops the access and answers OKAY after two wait states, so
        the read returns zero and neither access waits for the guard.
-   * - 3
+   * - 2
      - ``etm_cordic.sv`` line 75, bit 18 of ``y + y_term`` stuck at 1 in the
-       direction of iteration 13 (``g_stage[7].second_clockwise``)
+       direction of iteration 13 (``g_stage[7].second_clockwise``), number 3
+       before the gates
      - Survives, and no input reaches it. The sum is y after iteration 12
        before its borrow, and it does steer iteration 13. An exhaustive
        evaluation of the CORDIC recurrence over all 32,769 x 32,769 folded
@@ -266,6 +540,12 @@ Numbers are those of ``mutants/mutants.csv`` in the check's output.
        clear, so the direction never changes. The same evaluation finds 16,385
        inputs that the mutation would change in stage 1, where the sum reaches
        2^19.
+   * - 31
+     - ``etm_halfband.sv``, bit 0 of the word written into ``weighted_q[3]``
+       stuck at 0
+     - Survives, and no input reaches it. The bit is always 0, because every
+       term of ``weighted[3]`` (and of ``weighted[2]``) is the pair shifted left
+       by at least one place. The tool's proof did not finish within its time.
    * - 92
      - ``etm_channel.sv`` line 141, ``accept`` stuck at 1 as the enable of
        ``core_wdata_q``
@@ -280,7 +560,7 @@ Numbers are those of ``mutants/mutants.csv`` in the check's output.
        still drives this case, with the other bank number in ``hwdata`` behind
        a killed COMMIT.
    * - 97
-     - ``etm_config.sv`` line 212, ``dp_run_q`` stuck at 1 in
+     - ``etm_config.sv`` line 239, ``dp_run_q`` stuck at 1 in
        ``rst | dp_run_q``
      - Survives, and it cannot be seen at the ports. The datapath clock keeps
        running while ENABLE is 0, but the datapath is held in reset from core

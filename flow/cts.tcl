@@ -162,6 +162,10 @@ dict for {name pins} $sram_pins {
 # Legalize the SRAM buffers
 detailed_placement
 estimate_parasitics -placement
+
+# Order the scan chains by clock leaf
+# A link between flops of one leaf sees no skew, so fewer links between leaves need fewer hold buffers.
+source flow/scan_reorder.tcl
 report_clock_skew -scenes ss > $reports/cts_skew_before_repair.rpt
 
 # Repair setup at the slow corner
@@ -175,7 +179,9 @@ estimate_parasitics -placement
 
 # Repair hold at the fast corner
 puts "cts: repair_timing hold, margin $hold_margin ps"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Legalize

@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/summary.tcl
 set_thread_count $threads
 read_views
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set_wire_parasitics
 set reports $build_dir/reports
 file mkdir $reports
@@ -71,6 +71,6 @@ set loop_slack [get_property $loop_path slack]
 puts [format "final: modulator loop slack %.1f ps" $loop_slack]
 
 # Carry the router's count
-set violations [regexp -all -line {^\s*violation type:} [read [open $reports/route_drc.rpt]]]
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
 
 stage_summary final [dict create drc $violations antenna_nets $antenna_nets loop_slack_ps [format %.1f $loop_slack]]

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# Snap the core height to a whole number of rows that is also a whole number of M4 tracks (2.16 um), so the macros' M4 pins land on tracks at both edges.
+# Snap the core height to a whole number of rows that is also a whole number of M4 tracks (2.16 um).
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
@@ -41,16 +41,22 @@ set grid [expr {$step / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {$grid * round(sqrt($core_area / $core_aspect) / $grid)}]
 set core_width [expr {$core_aspect * $core_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.2f x %.2f um, %.1f um2, aspect %.3f" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+lassign $die_aspect_range aspect_min aspect_max
+if {$die_width / $die_height < $aspect_min || $die_width / $die_height > $aspect_max || $die_width * $die_height > $die_area_max} {
+  error "floorplan: the die misses its outline (aspect $aspect_min to $aspect_max, at most $die_area_max um2)"
+}
 
 # Create the die, rows and tracks
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \
   -site $site_name
 source $kit_dir/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
@@ -76,8 +82,13 @@ if {[llength $table_banks] != 2 || [llength $delay_rams] != 2} {
 
 # Place a back-to-back pair
 # All pins of both SRAM kinds are on the left edge of the abstract. The western macro keeps R0 and the eastern one is mirrored (MY), so each faces its pins outward to its own logic and the pinless edges meet.
-proc place_pair {pair seam y} {
+# The macros' M4 pins sit on the track grid only where the macro's y is a whole number of M4 pitches from the die origin, so y moves inward to the next such place (under one row from the core edge).
+proc place_pair {pair seam y inward} {
   lassign $pair west east
+  set dbu [[$west getBlock] getDbUnitsPerMicron]
+  set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+  set steps [expr {$y / $m4_pitch}]
+  set y [expr {$m4_pitch * ($inward > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6))}]
   set width [expr {[[$west getMaster] getWidth] / double([[$west getBlock] getDbUnitsPerMicron])}]
   place_macro -macro_name [$west getName] -location [list [expr {$seam - $width}] $y] -orientation R0 -exact
   place_macro -macro_name [$east getName] -location [list $seam $y] -orientation MY -exact
@@ -92,12 +103,12 @@ proc place_pair {pair seam y} {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set seam [expr {$core_left + $site_width * round($table_bank_x * $core_width / $site_width)}]
 set table_height [expr {[[[lindex $table_banks 0] getMaster] getHeight] / double($dbu)}]
-place_pair $table_banks $seam [expr {$core_top - $table_height}]
+place_pair $table_banks $seam [expr {$core_top - $table_height}] -1
 
 # Place the delay RAMs
 # They stand against the south edge two thirds of the way east, so the two pairs never share an x range.
 set seam [expr {$core_left + $site_width * round($delay_ram_x * $core_width / $site_width)}]
-place_pair $delay_rams $seam $core_bottom
+place_pair $delay_rams $seam $core_bottom 1
 
 # Check the macros
 set macros [concat $table_banks $delay_rams]
@@ -124,9 +135,10 @@ foreach inst $macros {
       }
     }
   }
+  # A gap under one row holds no cell, so it is no channel.
   foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
                     [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-    if {$gap > 0 && $gap < $min_channel * $dbu} {
+    if {$gap >= $row_height && $gap < $min_channel * $dbu} {
       error "floorplan: [$inst getName] leaves a channel of [expr {$gap / double($dbu)}] um to the core edge"
     }
   }
@@ -195,7 +207,7 @@ set south_pins [concat [bits scan_in 7] scan_en rst_n clk scan_mode [bits scan_o
 place_edge_pins south $south_pins $middle_x $pin_pitch_south
 
 # Check that every pin is placed and none sits over a macro
-# A macro flush with the north or south edge would leave a pin above it with no way down to the logic.
+# A macro flush with the north or south edge (within one row of it) would leave a pin above it with no way down to the logic.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach bterm [$block getBTerms] {
   set pin [lindex [$bterm getBPins] 0]
@@ -205,7 +217,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   foreach inst $macros {
     set macro_box [$inst getBBox]
-    set flush [expr {[$macro_box yMax] == [$core yMax] || [$macro_box yMin] == [$core yMin]}]
+    set flush [expr {[$macro_box yMax] > [$core yMax] - $row_height || [$macro_box yMin] < [$core yMin] + $row_height}]
     set side_pin [expr {[$box yMin] >= [$core yMax] || [$box yMax] <= [$core yMin]}]
     if {$flush && $side_pin && [$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo} {
       error "floorplan: pin [$bterm getName] sits over [$inst getName]"

@@ -37,7 +37,9 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 # Incremental routing reroutes after every hold buffer, which kept thousands of them running for over ten minutes here. Hold repair runs on placement estimates instead, and the block is routed again in seconds.
 puts "grt: repair_timing hold, margin $grt_hold_margin ps"
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
 detailed_placement
 global_route -congestion_report_file $reports/grt_congestion_hold.rpt -congestion_iterations $grt_congestion_iterations -verbose
 puts "grt: no overflow after repair"

@@ -53,8 +53,15 @@ lassign $sram_m5_strap width spacing pitch offset
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# Lift the SRAM current to M8
+# Dense M7 straps over each SRAM carry its current from the M6 straps to the M8 straps above it.
+lassign $sram_m7_strap width spacing pitch offset
+add_pdn_stripe -grid sram -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # Build the grid
 pdngen

@@ -57,8 +57,12 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 set core_utilization 0.54
 set core_aspect 2.0
-# The margin is one step of the core grid, so the rows and M4 tracks stay aligned.
-set core_margin 2.16
+# The pin margin is 2.16 um west and east and 1.08 um north and south, so that the die is 2:1 as the core is:
+# (164.16 + 2 x 2.16) / (82.08 + 2 x 1.08) = 2.0. Both are whole numbers of rows, and the west and east one also of M4 tracks.
+set core_margin_x 2.16
+set core_margin_y 1.08
+set die_aspect_range {1.98 2.02}
+set die_area_max 14560
 set site_name asap7sc7p5t
 set table_bank_x 0.333
 set delay_ram_x 0.667
@@ -93,10 +97,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 2.7}
 set m6_strap {0.288 0.096 5.4 2.7}
-set m7_strap {0.544 0.2 21.6 5.4}
-set m8_strap {1.6 0.8 21.6 5.4}
-set m9_strap {1.6 0.8 21.6 10.8}
+# M7 to M9 run at 10.8 um, so that every SRAM has an M9 pair over it (each is 8.36 um wide).
+set m7_strap {0.544 0.2 10.8 2.7}
+set m8_strap {1.6 0.8 10.8 5.4}
+set m9_strap {1.6 0.8 10.8 5.4}
 set sram_m5_strap {0.12 0.072 2.16 0.6}
+# A delay RAM draws 8.7 mA. M7 straps over each SRAM take it from the M6 straps that cross its M5 grid straight up to M8, which
+# the M6 straps alone carried sideways to the nearest core M7 strap, 9 um away for one delay RAM.
+set sram_m7_strap {0.544 0.2 2.7 0.6}
 
 # Placement
 set place_density 0.65
@@ -112,20 +120,22 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_R}
 set worst_path_count 20
 
 # Clock tree
-# BUFx12 at the root and BUFx8 or BUFx12 below keep the 0.9 ns clock's insertion low on the M5 estimate. A cluster of 20 flops within 20 um loads a leaf with about 20 fF, well inside the 60 ps clock slew at TT.
+# BUFx12 at the root and BUFx8 or BUFx12 below keep the 0.9 ns clock's insertion low on the M5 estimate. A cluster of 30 flops within 30 um loads a leaf with about 30 fF, inside the 60 ps clock slew at TT. Against clusters of 20 within 20 um, the tree built at placement had 383 buffers for 473, and each scan chain crossed 37 leaves for 52.
 set sram_clock_pins {clk rclk wclk}
 # A delay RAM hangs 50 fF of clock pins on one buffer, which a BUFx8 drove with 73 ps of slew at TT.
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_cluster_size 20
-set cts_cluster_diameter 20
+set cts_cluster_size 30
+set cts_cluster_diameter 30
 set cts_leaf_tolerance 10
 set cts_setup_margin 10
 set cts_repair_tns 100
 # The fast corner reads hold a few ps worse once the wires are extracted, so repair keeps a margin.
 set hold_margin 10
 set hold_buffer_percent 20
+# The HB delay cells fall under the fractional-drive bar above, but one of them holds a scan link where two or three buffers did. They are freed for hold repair only.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_port_window 30
 
 # Global routing
@@ -148,6 +158,10 @@ foreach flavour {L SL} {
 
 # Detailed routing
 set droute_end_iteration 64
+
+# Hold ECO
+# Sign-off reads hold on its own extraction, so the routed block is repaired on extracted wires with a small margin over the SDC's uncertainty.
+set eco_hold_margin 5
 set rcx_rules $kit_dir/rcx_patterns.rules
 
 # Read the kit for OpenROAD

@@ -5,6 +5,7 @@ module etm_config #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_mode,
 
   input  logic                  cmd_valid,
   input  logic                  cmd_write,
@@ -77,6 +78,11 @@ module etm_config #(
   logic        dp_rst_q;
   logic        dp_run_q;
 
+  logic        pending_load;
+  logic        apply_load;
+  logic        pending_clk;
+  logic        apply_clk;
+
   logic        shadow_ce;
   logic        shadow_we;
   logic [31:0] shadow_rdata;
@@ -132,8 +138,29 @@ module etm_config #(
     end
   end
 
+  // Gate the configuration registers
+  // The pending set is clocked only on a reset edge or a register write, and
+  // the applied set only on a reset edge or an applying COMMIT; the gate's
+  // enable is the registers' load enable.
+  assign pending_load = rst | write_now;
+  assign apply_load = rst | apply_commit;
+
+  etm_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_mode),
+    .gated_clk   (pending_clk)
+  );
+
+  etm_clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply_load),
+    .test_enable (scan_mode),
+    .gated_clk   (apply_clk)
+  );
+
   // Write pending registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
       floor_pending_q <= '0;
       slew_pending_q <= 16'hffff;
@@ -141,7 +168,7 @@ module etm_config #(
       for (int t = 0; t < FD_TAPS; t++) begin
         coef_pending_q[t] <= (t == 0) ? COEF_UNITY : '0;
       end
-    end else if (write_now) begin
+    end else begin
       if (hit_floor) begin
         floor_pending_q <= cmd_wdata[15:0];
       end
@@ -160,7 +187,7 @@ module etm_config #(
   end
 
   // Apply the pending set at COMMIT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge apply_clk) begin
     if (rst) begin
       bank_q <= 1'b0;
       floor_q <= '0;
@@ -169,7 +196,7 @@ module etm_config #(
       for (int t = 0; t < FD_TAPS; t++) begin
         coef_q[t] <= (t == 0) ? COEF_UNITY : '0;
       end
-    end else if (apply_commit) begin
+    end else begin
       bank_q <= cmd_wdata[0];
       floor_q <= floor_pending_q;
       slew_q <= slew_pending_q;

@@ -207,6 +207,7 @@ module margao_etm #(
   ) u_config (
     .clk         (clk),
     .rst         (core_rst),
+    .scan_mode   (scan_mode),
     .cmd_valid   (core_valid),
     .cmd_write   (core_write),
     .cmd_addr    (core_addr),

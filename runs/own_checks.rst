@@ -80,3 +80,81 @@ to 70% in ``size-check`` are the project's own bounds around the plan's
 50,000 cells and 54% start. Weak points: the RTL view of the four-state
 check is X-optimistic where case statements hide unknowns, and the scan
 check runs in two-state Verilator, so an unknown on ``scan_out`` is not seen.
+
+Loop report
+-----------
+
+``make loop-vt-check`` also writes ``runs/loop_report.rst``. Besides the two
+bars above, it times the DWA pointer update as a second loop, lists the worst
+path of each loop stage by stage with its logic depth, cell count, routed wire
+length and metal layers, and counts the SLVT cells on those paths. The state
+registers are found by name, and their number must equal the bits that the
+RTL declares (44 error-state bits, 5 pointer bits). Paths into the state from
+the reset retiming flops, the configuration registers and the datapath
+registers are listed apart and are not counted as the loop. To check another
+database, set ``CHECK_DB`` and ``CHECK_SPEF``, and set ``CHECK_COMMIT`` when
+the database was not built from the checkout's HEAD.
+
+The report in the repository was made from the saved second routed database
+(flow of commit 1ea5e84) in 46 s on 4 threads::
+
+   make loop-vt-check CHECK_DB=build/snap2/6_final.odb \
+     CHECK_SPEF=build/snap2/6_final.spef CHECK_COMMIT=1ea5e84 THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - loop
+     - worst setup slack at SS
+     - worst path
+     - logic depth
+     - cells (SLVT)
+     - wire
+     - layers
+   * - requantizer state update
+     - +210.9 ps
+     - ``error_state3_q[0]`` to ``error_state1_q[10]``
+     - 14
+     - 16 (8)
+     - 49.0 um
+     - M2, M3
+   * - DWA pointer update
+     - +377.4 ps
+     - ``pointer_q[0]`` to ``pointer_q[3]``
+     - 10
+     - 12 (9)
+     - 39.2 um
+     - M2 to M4
+
+SLVT cells are 7,337 of 55,095 (13.3%) in the block and 17 of 28 (60.7%) on
+the two paths. The worst path into the error state overall starts at the core
+reset retiming flop ``u_core_reset.release_q[1]`` (+195.0 ps), and the one
+from the datapath reset register ``u_config.dp_rst_q`` has +297.9 ps. Both
+stand in the report's table of paths apart from the loop. The routed lengths
+that the script decodes from the database were compared with the DEF routes of
+four path nets and agreed to 0.1 um.
+
+.. list-table:: Loop report on bad inputs
+   :header-rows: 1
+
+   * - bad input
+     - what it reported
+     - exit
+   * - copy of the second database with the eleven ``error_state4_q``
+       registers renamed, through ``make loop-vt-check``
+     - ``u_requantizer.error_state*_q* matches 33 registers and 33 D pins,
+       rtl/etm_requantizer.sv declares 44 bits``
+     - make: Error 1, report left as it was
+   * - floorplan database of the synthesized netlist, not placed or routed
+     - ``net _43690_ on a loop path has no routed wire``
+     - 1, no report written
+   * - copy of the second database with every third LVT logic cell swapped
+       to SLVT
+     - ``SLVT 23256 of 55095 standard cells, 42.2%, limit 25%`` and
+       ``FAIL on swapped_slvt.odb, SLVT share above the limit``
+     - 1, report written with the verdict FAIL
+
+The two bad copies were made from the saved database with scratch OpenROAD
+scripts that rename the instances and swap the masters in the database. The
+SLVT share on the loop paths has no bar of its own. The wire length counts
+every branch of each net on the path, not only the branch that the path takes.

@@ -33,6 +33,13 @@ set width [expr {[$core dx] / double($dbu)}]
 set height [expr {[$core dy] / double($dbu)}]
 verdict outline [expr {abs($width / $height - $core_aspect) < 0.02}] \
   "core $width x $height um, aspect [format %.3f [expr {$width / $height}]], long side west to east"
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+lassign $die_aspect_range aspect_min aspect_max
+set die_aspect [expr {$die_width / $die_height}]
+verdict die_outline [expr {$die_aspect >= $aspect_min && $die_aspect <= $aspect_max && $die_width * $die_height <= $die_area_max}] \
+  [format "die %.2f x %.2f um, %.1f um2 (at most %s), aspect %.3f (%s to %s)" $die_width $die_height \
+    [expr {$die_width * $die_height}] $die_area_max $die_aspect $aspect_min $aspect_max]
 
 # Utilization
 set used 0.0
@@ -100,7 +107,9 @@ verdict keep_out [expr {[llength $intruders] == 0}] \
   [string trim "[llength $intruders] cells within [format %.2f $macro_halo] um of a macro [lrange $intruders 0 2]"]
 
 # Channels
-# A gap beside a macro is either closed or at least the minimum channel wide.
+# A gap beside a macro is either closed (under one row, which holds no cell) or at least the minimum channel wide.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 set narrow {}
 dict for {name macro} $macros {
   set box [$macro getBBox]
@@ -117,7 +126,7 @@ dict for {name macro} $macros {
     }
   }
   foreach gap $gaps {
-    if {$gap > 0 && $gap < $min_channel * $dbu} {
+    if {$gap >= $row_height && $gap < $min_channel * $dbu} {
       lappend narrow "$name [microns $gap] um"
     }
   }

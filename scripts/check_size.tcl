@@ -44,6 +44,40 @@ dict with counts {
   puts "size: $cells standard cells ($placed placed), $taps taps, $fillers fill cells, $macros macros"
 }
 
+# Count the placed cells by kind
+# The scan enable tree is found from the port through its buffers. Clock, hold and repair cells are known by the names that the tree builder and the repair commands give them.
+set scan_tree {}
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    dict set scan_tree [$inst getName] 1
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+set kinds [dict create logic 0 clock 0 hold 0 scan 0 repair 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} continue
+  set name [$inst getName]
+  if {[string match ICG* [$master getName]] || [regexp {^(clkbuf|clkload|delaybuf)|_clock_buffer$} $name]} {
+    dict incr kinds clock
+  } elseif {[string match hold* $name]} {
+    dict incr kinds hold
+  } elseif {[dict exists $scan_tree $name] || [regexp {^scan_in_\d+_buffer} $name]} {
+    dict incr kinds scan
+  } elseif {[regexp {^(rebuffer|split|place|wire|max_|input|output|gate_clone|clone)} $name]} {
+    dict incr kinds repair
+  } else {
+    dict incr kinds logic
+  }
+}
+dict with kinds {
+  puts "size: placed cells by kind: $logic logic, $clock clock, $hold hold, $scan scan, $repair repair and port buffers"
+}
+
 # Compare the placed cells with the plan
 # The band of 20% either side of the planned count is the project's own.
 set planned_cells 50000

@@ -11,9 +11,9 @@ ir_drop_pct = 3.0
 [routing]
 top_layer = "M7"
 
-[power]
-# each SRAM counts 2 mW in the drop analysis
-macro_mw = { fakeram7_256x32 = 2.0, fakeregfile_128x64 = 2.0 }
+# Static IR drop counts each SRAM at no less than 2 mW. The drop analysis already
+# takes each SRAM's own Liberty power on the workload (above 2 mW for both kinds),
+# and an added macro_mw would count it twice, so none is added here.
 
 # core clock, functional mode: 1.1 GHz
 [[timing.clock]]
@@ -104,3 +104,16 @@ max = 36
 figure = "envelope_latency_spread"
 value = "bench_max_envelope_latency_cycles - bench_min_envelope_latency_cycles"
 max = 0
+
+# outline: a 2:1 rectangle, long side west to east, from 54% starting utilization
+# (frozen synthesis at FD_TAPS = 4: 5,980.4 um2 of cells and 1,264.0 um2 of macros
+# need a core of 13,416 um2; with the pin margin the die stays within 14,560 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 14560
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02

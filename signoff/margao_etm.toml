@@ -79,3 +79,16 @@ reason = "bursts run as single accesses and protection is not used, so both are 
 [power]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# hand-off views: make handoff-views rebuilds them from the routed database into build/handoff
+[[rebuilt]]
+committed = "handoff/margao_etm.lef"
+built = "build/handoff/margao_etm.lef"
+
+[[rebuilt]]
+committed = "handoff/margao_etm_*.lib"
+built = "build/handoff/margao_etm_*.lib"
+
+[[rebuilt]]
+committed = "handoff/margao_etm_*.sdc"
+built = "build/handoff/margao_etm_*.sdc"

@@ -325,6 +325,13 @@ module margao_etm_tb;
 
   always @(posedge clk) clk_edge <= clk_edge + 1;
 
+`ifdef ETM_GATE_CHECK
+  // stop on a configuration gate violation
+  always @(posedge clk) begin
+    if (etm_config_gate_check_pkg::violation.len() > 0) fail(etm_config_gate_check_pkg::violation);
+  end
+`endif
+
   // record outputs and drive the next sample
   always @(negedge clk) begin
     int slot;
@@ -2098,6 +2105,18 @@ module margao_etm_tb;
     if (test_name == "reset_bus" && commit_kills < 1) fail($sformatf("case %s has no COMMIT with room for an hresetn pulse", case_name));
     $display("bench: %0d lines checked bit-exact in %0d segments, %0d safe-code windows, %0d background reads", lines_checked,
              segments.size(), safe_checked, filler_reads + readback_count);
+
+`ifdef ETM_GATE_CHECK
+    // report the configuration gate check
+    if (etm_config_gate_check_pkg::monitors != 1) begin
+      fail($sformatf("configuration gate check bound %0d times, expected once", etm_config_gate_check_pkg::monitors));
+    end
+    if (etm_config_gate_check_pkg::applying_edges == 0) fail("configuration gate check saw no applying COMMIT");
+    $display("bench: applied set loaded on %0d applying COMMITs and held on %0d edges, pending set checked on %0d write edges and held on %0d edges, %0d reset edges, %0d gated clock edges",
+             etm_config_gate_check_pkg::applying_edges, etm_config_gate_check_pkg::applied_holds,
+             etm_config_gate_check_pkg::write_edges, etm_config_gate_check_pkg::pending_holds,
+             etm_config_gate_check_pkg::reset_edges, etm_config_gate_check_pkg::gated_pulses);
+`endif
 
     // report figures
     $display("FIGURE envelope_latency_cycles %0d", run_latency);

@@ -1,0 +1,122 @@
+# margao_etm hold ECO on the routed block
+
+source flow/settings.tcl
+source flow/summary.tcl
+set_thread_count $threads
+read_views
+read_db $build_dir/5_2_route.odb
+set_wire_parasitics
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Time on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_3_eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_3_eco_before.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "eco: extracted, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_before $hold_before]
+report_checks -path_delay min -scenes ff -group_path_count $worst_path_count -fields {slew cap fanout} \
+  > $reports/eco_hold_before.rpt
+
+# Record the placement and the nets of every cell
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair hold with the routed cells locked
+# Only the new delay cells are legalized, so every routed cell keeps its place. The global router follows each change, so the rerouted nets get guides.
+remove_fillers
+global_route -start_incremental
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+unset_dont_use $hold_cells
+puts "eco: repair_timing hold, margin $eco_hold_margin ps, delay cells $hold_cells"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find what changed
+# A net is rerouted when one of its cells is new, resized or moved.
+set changed_nets {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {![dict exists $before $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "eco: $added cells added, [dict size $changed_nets] nets to reroute"
+
+# Reroute the changed nets
+# With nothing changed the routed wires stand, and the router's clean result carries over.
+if {[dict size $changed_nets]} {
+  foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+  detailed_route \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc $reports/eco_drc.rpt \
+    -verbose 1
+} else {
+  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
+puts "eco: $violations violations after detailed routing"
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Time the patched block
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/5_3_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/5_3_eco.spef
+}
+report_checks -path_delay min -scenes ff -group_path_count $worst_path_count -fields {slew cap fanout} \
+  > $reports/eco_hold.rpt
+puts [format "eco: worst hold slack from %.1f to %.1f ps, worst setup slack from %.1f to %.1f ps" \
+  $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]] $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+stage_summary eco [dict create drc $violations hold_cells_added $added]
+
+# Write the patched database
+if {$violations} {
+  write_db $build_dir/5_3_eco_violations.odb
+  error "eco: $violations violations left, see $reports/eco_drc.rpt"
+}
+write_db $build_dir/5_3_eco.odb
+puts "eco: wrote $build_dir/5_3_eco.odb"

@@ -1,0 +1,136 @@
+# Configuration gate check
+
+package require json
+
+set work_dir build/gate_check
+set rtl_dir [expr {[info exists env(GATE_CHECK_RTL)] ? $env(GATE_CHECK_RTL) : "rtl"}]
+
+proc fail {text} {
+  puts "gate-check: FAIL, $text"
+  exit 1
+}
+
+# Find the tools
+foreach tool {verilator make timeout} {
+  if {[auto_execok $tool] eq ""} {
+    fail "$tool not found"
+  }
+}
+
+# Read the design description
+if {![file isfile design.json]} {
+  fail "missing design.json, run from the project's root"
+}
+set design [json::json2dict [read [open design.json]]]
+set entries [dict get $design bench plusargs]
+if {[llength $entries] == 0} {
+  fail "no plusargs entries in design.json"
+}
+set period ""
+foreach clock [dict get $design clocks] {
+  if {[dict get $clock port] eq "clk"} {
+    set period [dict get $clock period_ns]
+  }
+}
+if {$period eq ""} {
+  fail "no clk period in design.json"
+}
+
+# Collect the sources
+# The RTL folder can be swapped for a changed copy, so design.json's rtl/ prefix is replaced by it.
+set sources {models/fakeram7_256x32.sv models/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv}
+foreach file [dict get $design files] {
+  if {![string match rtl/* $file]} {
+    fail "design file $file is outside rtl/"
+  }
+  lappend sources [file join $rtl_dir [string range $file 4 end]]
+}
+lappend sources tb/etm_config_gate_check.sv tb/margao_etm_tb.sv
+foreach file $sources {
+  if {![file isfile $file]} {
+    fail "missing $file"
+  }
+}
+file mkdir $work_dir/logs
+
+# Build the bench with the monitor
+# Verilator 5.032 builds the bench, but most runs then end at the watchdog, so the version is shown.
+if {[catch {exec verilator --version} version]} {
+  fail "verilator --version failed: $version"
+}
+puts "gate-check: building the bench with ETM_GATE_CHECK on $rtl_dir/ ([llength $sources] files, $version)"
+set build_seconds 900
+set start [clock seconds]
+set build [list timeout $build_seconds verilator --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique -j 4 --Mdir $work_dir/obj --top-module margao_etm_tb -o bench \
+  +define+ETM_GATE_CHECK {*}$sources]
+if {[catch {exec {*}$build >& $work_dir/build.log} message options]} {
+  set status [lindex [dict get $options -errorcode] end]
+  puts [join [lrange [split [read [open $work_dir/build.log]] \n] end-20 end] \n]
+  fail [expr {$status == 124 ? "build timed out after $build_seconds s" : "build failed, see $work_dir/build.log"}]
+}
+if {![file executable $work_dir/obj/bench]} {
+  fail "no bench binary in $work_dir/obj"
+}
+puts "gate-check: built in [expr {[clock seconds] - $start}] s"
+
+# Run every plusargs entry
+# A BENCH FAIL ends the run with status 0, so the verdict is read from the log alone.
+set run_seconds 120
+set failed 0
+foreach entry $entries {
+  set name [string map {+ "" " " ,} $entry]
+  set log $work_dir/logs/$name.log
+  set start [clock seconds]
+  set status 0
+  if {[catch {exec timeout $run_seconds $work_dir/obj/bench {*}$entry +period_ns=$period >& $log} message options]} {
+    set status [lindex [dict get $options -errorcode] end]
+  }
+  set seconds [expr {[clock seconds] - $start}]
+
+  set verdict ""
+  set counts ""
+  set strays {}
+  set file [open $log]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {[regexp {^BENCH (PASS|FAIL.*)$} $line -> text]} {
+      if {![string match FAIL* $verdict]} {
+        set verdict $text
+      }
+    } elseif {[regexp {^bench: applied set loaded on (\d+) applying COMMITs and held on (\d+) edges, pending set checked on (\d+) write edges and held on (\d+) edges, (\d+) reset edges, (\d+) gated clock edges$} $line -> commits applied writes pending resets pulses]} {
+      set counts "$commits COMMITs, applied held $applied, writes $writes, pending held $pending, resets $resets, gated edges $pulses"
+    } elseif {$line eq "" || [regexp {^(bench: |FIGURE |- )} $line]} {
+      continue
+    } else {
+      lappend strays $line
+    }
+  }
+
+  if {$status == 124} {
+    set result "timed out after $run_seconds s"
+  } elseif {$status != 0} {
+    set result "ended with status $status"
+  } elseif {[llength $strays]} {
+    set result "unexpected line: [lindex $strays 0]"
+  } elseif {$verdict eq ""} {
+    set result "no BENCH line"
+  } elseif {$verdict ne "PASS"} {
+    set result "BENCH $verdict"
+  } elseif {$counts eq ""} {
+    set result "no configuration gate counts, monitor not built in"
+  } else {
+    puts "gate-check: $entry: PASS in $seconds s, $counts"
+    continue
+  }
+  puts "gate-check: $entry: FAIL, $result (log $log)"
+  incr failed
+}
+
+# Give the verdict
+if {$failed} {
+  fail "$failed of [llength $entries] runs failed"
+}
+puts "gate-check: PASS, [llength $entries] runs on $rtl_dir/"
