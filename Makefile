@@ -83,7 +83,7 @@ check-reset: $(FLOW)/1_synth.v
 	! CHECK_NETLIST=tests/cases/reset_one_stage.v CHECK_TOP=reset_one_stage sta -no_init -exit scripts/check_reset_retiming.tcl
 
 # Continuous integration
-ci: model-check bench-check place check-floorplan check-reset early-check
+ci: model-check bench-check gate-check place check-floorplan check-reset early-check
 
 # Back end
 .PHONY: scan cts grt route eco final gds layout-image
@@ -218,11 +218,22 @@ latency-check:
 gate-check:
 	tclsh scripts/gate_check.tcl
 
+# Draw sign-off's drop map of both rails
+IR_RUN ?= build/signoff/margao_etm
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv 0.7 $(FLOW)/6_final.def runs/ir_vdd.png
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv 0 $(FLOW)/6_final.def runs/ir_vss.png
+
 own-checks: check-reset xcheck-rtl xcheck-netlist scan-check loop-vt-check size-check latency-check gate-check
 
 # Rebuild every result to GDS and the hand-off views, then run sign-off and the own checks
-# The sign-off verdict comes first; the own checks run whatever it says.
+# The own checks run beside the sign-off run, with their log in the flow's log folder. The sign-off run records its
+# figures in runs/signoff.csv, which is committed with the database's results.
 signoff: gds layout-image handoff-views
-	-signoff run signoff/margao_etm.toml --out build/signoff/margao_etm -j $(THREADS)
-	$(MAKE) own-checks
-	python3 -c "import json, sys; verdict = json.load(open('build/signoff/margao_etm/report.json'))['verdict']; print('signoff:', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"
+	@$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/margao_etm.toml --record --out build/signoff/margao_etm -j $(THREADS); \
+	wait $$own; own_status=$$?; \
+	echo "own checks: exit $$own_status, see $(LOGS)/own_checks.log"; \
+	python3 -c "import json, sys; verdict = json.load(open('build/signoff/margao_etm/report.json'))['verdict']; print('signoff:', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))" && \
+	exit $$own_status

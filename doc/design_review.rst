@@ -210,8 +210,10 @@ Third review
    * - P6
      - 310 ps of insertion and 86 ps of skew at TT on a 168 x 86 um block.
      - medium
-     - Leaf clusters of 30 flops within 30 um in place of 20 within 20, which
-       took 90 buffers out of the tree built at placement.
+     - Leaf clusters of 30 flops within 20 um in place of 20 within 20, which
+       took 54 buffers out of the tree built at placement, and the scan chains
+       reordered by leaf (P5), so that leaf skew no longer reaches most scan
+       links.
      - ``flow/clock_report.tcl`` report per corner (registers and SRAMs).
    * - P7
      - The plan gates the configuration registers, but no gate was built.

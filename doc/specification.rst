@@ -600,7 +600,10 @@ Scan and clock gating
 Every flip-flop is a scan flip-flop except those of the three reset
 synchronizers, whose asynchronous reset has no scan twin in the kit. Eight
 chains are stitched by location after global placement, chains 0 to 6 on
-``clk`` and chain 7 on ``hclk``. No chain ends on a synchronizer's first stage.
+``clk`` and chain 7 on ``hclk``. Once the clock tree is built, each chain is
+reordered so that the flip-flops of one clock leaf form one run, since a link
+inside a leaf sees no skew and needs no hold delay for it. No chain ends on a
+synchronizer's first stage.
 ``scan_mode`` bypasses the reset synchronizers with the reset pins and forces
 the clock gates' test enable; ``scan_en`` selects the shift path.
 
@@ -669,22 +672,32 @@ the way east, next to the AHB pins and the shaper, pins facing outward (bank 0
 west, bank 1 east). The delay RAMs stand back to back against the south edge,
 about two thirds of the way east. The two pairs never share an x range, so no
 wall of macros crosses the core. Macros sit flush with the core edge, and
-channels beside them are 14 um or more, or none.
+channels beside them are 14 um or more, or none. A gap under one row (0.27
+um) holds no cell and counts as none.
 
-The power grid has M1/M2 rails, M5/M6 straps over logic and macros, and an
-M8/M9 mesh whose straps are the block's supply pins. Signals route on M1 to
-M7. The clock root is the ``clk`` pin in the middle of the south edge.
+The power grid has M1/M2 rails, M5/M6 straps at 5.4 um over logic and
+macros, M7 straps at 10.8 um, and an M8/M9 mesh at 10.8 um whose straps are
+the block's supply pins. Each SRAM has its own grid on top: M5 straps at 2.16
+um that land on its M4 supply bars, and M7 straps at 2.7 um that carry its
+current from the M6 straps straight up to M8. A delay RAM draws about 8.7 mA
+(6.1 mW at 0.7 V), and without its own M7 straps that current ran up to 9 um
+sideways in M6 to the nearest core M7 strap. At the 10.8 um pitch every SRAM
+has an M9 pair over it. Signals route on M1 to M7. The clock root is the
+``clk`` pin in the middle of the south edge.
 
 Sizes
 ~~~~~
 
 The outline is set from 54% starting utilization: the standard-cell area of
 synthesis plus the macro area, over the core area. At ``FD_TAPS`` = 4 the
-cells take 5,980.4 um2 and the four macros 1,264.0 um2 (2 x 8.36 x 42.0 plus
-2 x 8.36 x 33.6), so the core needs 13,416 um2, which at 2:1 is 163.8 x 81.9
+cells take 6,070.6 um2 and the four macros 1,264.0 um2 (2 x 8.36 x 42.0 plus
+2 x 8.36 x 33.6), so the core needs 13,583 um2, which at 2:1 is 164.8 x 82.4
 um. The core height is rounded to a multiple of 2.16 um, the smallest height
-that holds a whole number of both the 0.27 um rows and the 0.144 um M4
-tracks, so that the SRAM pins on M4 land on tracks.
+that holds a whole number of both the 0.27 um rows and the 0.048 um M4
+tracks. The pin margin is 2.16 um west and east and 1.08 um north and south,
+so that the die is 2:1 as the core is. Because the north and south margin is
+half a track step, each macro moves inward to the nearest y on the M4 track
+grid (0.024 um from the core edge), so that its M4 pins land on tracks.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -694,9 +707,10 @@ tracks, so that the SRAM pins on M4 land on tracks.
    * - core
      - 164.16 x 82.08 um (38 steps of 2.16 um high)
    * - die
-     - 168.48 x 86.40 um, a 2.16 um margin on every side for the pins
+     - 168.48 x 84.24 um (14,193 um2, aspect 2.00), pin margins of 2.16 um
+       west and east and 1.08 um north and south
    * - starting utilization
-     - 53.8%, the step nearest 54%
+     - 54.4%, the step nearest 54%
 
 .. list-table:: Macro placement (lower-left corner, die coordinates in um)
    :header-rows: 1
@@ -707,26 +721,26 @@ tracks, so that the SRAM pins on M4 land on tracks.
      - orientation
    * - ``u_table_bank0``
      - 48.45
-     - 42.24
+     - 41.14
      - R0, pins west
    * - ``u_table_bank1``
      - 56.81
-     - 42.24
+     - 41.14
      - MY, pins east
    * - ``u_delay_ram_i``
      - 103.31
-     - 2.16
+     - 1.10
      - R0, pins west
    * - ``u_delay_ram_q``
      - 111.67
-     - 2.16
+     - 1.10
      - MY, pins east
 
-Each pair stands back to back and flush with its core edge, so there is no
-channel beside a macro at all; the nearest free edge is 48 um away. The table
+Each pair stands back to back and flush with its core edge (within 0.024
+um), so there is no channel beside a macro at all; the nearest free edge is 48 um away. The table
 pair spans 48 to 65 um across (a third of the width) and the delay pair 103
 to 120 um (two thirds), so their x ranges never overlap. Their heights (42.0
-and 33.6 um) leave 6.48 um between the bottom of the table pair and the top of
+and 33.6 um) leave 6.43 um between the bottom of the table pair and the top of
 the delay pair in height, and the rest of each column is free for the
 west-to-east flow.
 

@@ -6,8 +6,8 @@ file written by the NumPy model, programs the block over AHB-Lite as a bus
 master would, drives one sample per ``clk`` cycle and compares every output
 cycle bit-exact with the model. Its expectations come from the specification
 and the interface description alone, and the runs that sign-off makes never
-look inside the design. Only the configuration gate check (below), which is
-built by hand, adds a monitor inside it. Every timing reference is the bench's
+look inside the design. Only the configuration gate check (below), which
+runs under ``make gate-check``, adds a monitor inside it. Every timing reference is the bench's
 own count of ``clk`` and ``hclk`` edges.
 
 Running the bench
@@ -258,25 +258,46 @@ COMMIT.
 
 The sign-off tool rejects a bench that reaches inside the design, a ``bind``
 included, so the monitor is not among the bench files of ``design.json``. The
-bench takes it in with the define ``ETM_GATE_CHECK``:
+bench takes it in with the define ``ETM_GATE_CHECK``. Run the check from the
+project's root with:
 
 .. code-block:: sh
 
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-     --Mdir build/gate_check --top-module margao_etm_tb -o bench +define+ETM_GATE_CHECK \
-     models/fakeram7_256x32.sv models/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv \
-     rtl/*.sv tb/etm_config_gate_check.sv tb/margao_etm_tb.sv
-   build/gate_check/bench +test=commit +case=commit +period_ns=0.909
+   make gate-check
 
-Each plusargs entry of ``design.json`` is run in the same way. Netlist
-simulations and mutants run on a flat design with no ``etm_config`` instance,
-so the monitor is not bound there. For the netlists, the sign-off checks
-``equiv`` and ``rtl`` compare every register, its clock included, with the
-RTL.
+The target builds the bench in ``build/gate_check/`` with Verilator from the
+memory models, the model of ``ICGx2_ASAP7_75t_L``, the RTL files of
+``design.json``, the monitor and the bench, using ``--binary --timing
+--timescale 1ns/1ps --x-initial unique --x-assign unique``. It then runs every
+entry of ``bench.plusargs`` in ``design.json`` at the ``clk`` period given
+there, so a new entry is picked up without a change to the check. Each run has 120 seconds and its log in
+``build/gate_check/logs/``. The build takes about 65 seconds with 4 jobs, and
+each run about 1 second.
 
-Every run passes. The counts below are from the build above on the RTL with
-the configuration gates (working tree on commit 92b000b). Writes include the
-table writes, which leave the pending set unchanged.
+A run passes only when it exits with status 0, prints ``BENCH PASS`` and the
+line of monitor counts, and prints no other line than the bench's own, its
+figures and the simulator's closing report. The check fails when Verilator,
+``make`` or a source is missing, the build fails, a run times out, or any run
+fails. It prints the Verilator version, because Verilator 5.032 builds the bench but 9
+of the 11 runs then end at the bench's watchdog. The check has been run with
+Verilator 5.046.
+
+Netlist simulations and mutants run on a flat design with no ``etm_config``
+instance, so the monitor is not bound there. For the netlists, the sign-off
+checks ``equiv`` and ``rtl`` compare every register, its clock included, with
+the RTL.
+
+Every run passes. The counts below are from ``make gate-check`` on the working
+tree of this change. Writes include the table writes, which leave the pending
+set unchanged. A run prints them as follows:
+
+.. code-block:: text
+
+   gate-check: building the bench with ETM_GATE_CHECK on rtl/ (22 files, Verilator 5.046 2026-02-28 rev conda-forge build 0)
+   gate-check: built in 62 s
+   gate-check: +test=commit +case=commit: PASS in 0 s, 3 COMMITs, applied held 15263, writes 564, pending held 14702, resets 56, gated edges 681
+   ...
+   gate-check: PASS, 11 runs on rtl/
 
 .. list-table::
    :header-rows: 1
@@ -354,11 +375,36 @@ table writes, which leave the pending set unchanged.
      - 33,006
      - 56
 
-The check was seen to fail on four changed copies of the RTL, built in the
-same way outside ``rtl/``. Every one of the 11 runs failed, with the first
-failure below. Built without the monitor, the runs fail only where the wrong
-value reaches a port or a read-back, many edges later, and some runs miss the
-fault.
+To run the check on a changed copy of the RTL, point ``GATE_CHECK_RTL`` at a
+folder that holds every file of ``rtl/``. The copy below ties ``pending_load``
+high, so the pending registers are clocked on every edge:
+
+.. code-block:: sh
+
+   mkdir -p build/gate_check/bad
+   cp rtl/*.sv build/gate_check/bad/
+   sed -i 's/^  assign pending_load = rst | write_now;/  assign pending_load = 1'"'"'b1;/' \
+     build/gate_check/bad/etm_config.sv
+   GATE_CHECK_RTL=build/gate_check/bad make gate-check
+
+Every run failed and the target exited with an error:
+
+.. code-block:: text
+
+   gate-check: +test=workload +case=workload: FAIL, BENCH FAIL configuration gates: pending set changed from 0000000000000800000ffff0000 to 0000000000000800000ffffb7a2 without a register write (time 212.251 ns, clk edge 233, core edge 185) (log build/gate_check/logs/test=workload,case=workload.log)
+   ...
+   gate-check: FAIL, 11 of 11 runs failed
+   make: *** [Makefile:219: gate-check] Error 1
+
+The other ten runs failed in the same way at core edge 185, and
+``random`` with seed 7 at core edge 179. With no Verilator on ``PATH``, the
+check stopped with ``gate-check: FAIL, verilator not found``.
+
+The monitor was also seen to fail on four changed copies of the RTL, built
+with the same options outside ``rtl/``. Every one of the 11 runs failed, with
+the first failure below. Built without the monitor, the runs fail only where
+the wrong value reaches a port or a read-back, many edges later, and some runs
+miss the fault.
 
 .. list-table::
    :header-rows: 1

@@ -94,6 +94,7 @@ set report [open $reports/${stage}_clock.rpt w]
 puts $report [format "worst register clock slew at tt: %.1f ps (%s)" $worst_slew $worst_pin]
 set window $clock_port_window
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set means {}
 foreach clock {clk hclk} {
   set pins [dict get $latencies $clock]
   set port_cells [port_registers $clock]
@@ -120,8 +121,9 @@ foreach clock {clk hclk} {
         lappend outliers [format "  %s %s %+.1f ps" $corner [get_full_name $pin] $offset]
       }
     }
-    set line [format "%s %s: %d registers, latency mean %.1f ps, from %.1f to %.1f ps; %d port registers, farthest %+.1f ps from the mean, %d outside %.0f ps" \
-      $clock $corner [llength $times] $mean $low $high [llength $port_cells] $farthest $outside $window]
+    dict set means $clock $corner $mean
+    set line [format "%s %s: %d registers, latency mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps; %d port registers, farthest %+.1f ps from the mean, %d outside %.0f ps" \
+      $clock $corner [llength $times] $mean $low $high [expr {$high - $low}] [llength $port_cells] $farthest $outside $window]
     puts $report $line
     puts "clock: $line"
     foreach outlier $outliers {
@@ -135,7 +137,8 @@ foreach clock {clk hclk} {
 foreach inst [get_cells -hierarchical *u_macro] {
   foreach pin [get_pins -of_objects $inst -filter "is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
-    set line [format "%s at ss: arrival %.1f ps" [get_full_name $pin] $arrival]
+    set line [format "%s at ss: arrival %.1f ps, %+.1f ps from the clk registers' mean" [get_full_name $pin] $arrival \
+      [expr {$arrival - [dict get $means clk ss]}]]
     puts $report $line
     puts "clock: $line"
   }

@@ -216,6 +216,7 @@ check_placement -verbose
 # Both modes hold scan_en constant, so repair_design would leave its one port buffer driving every SE pin. The case analysis is lifted for this repair only.
 set_wire_parasitics
 read_constraints func
+set_dont_use $dont_use_cells
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

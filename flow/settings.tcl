@@ -120,14 +120,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_R}
 set worst_path_count 20
 
 # Clock tree
-# BUFx12 at the root and BUFx8 or BUFx12 below keep the 0.9 ns clock's insertion low on the M5 estimate. A cluster of 30 flops within 30 um loads a leaf with about 30 fF, inside the 60 ps clock slew at TT. Against clusters of 20 within 20 um, the tree built at placement had 383 buffers for 473, and each scan chain crossed 37 leaves for 52.
+# BUFx12 at the root and BUFx8 or BUFx12 below keep the 0.9 ns clock's insertion low on the M5 estimate. Clusters of 30 flops within 20 um took the tree built at placement from 473 buffers to 419, with a worst clock slew of 49 ps at SS (42 ps for 20 within 20). Within 30 um the slew reached 72 ps at SS, too near the 60 ps limit at TT.
 set sram_clock_pins {clk rclk wclk}
 # A delay RAM hangs 50 fF of clock pins on one buffer, which a BUFx8 drove with 73 ps of slew at TT.
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 30
-set cts_cluster_diameter 30
+set cts_cluster_diameter 20
 set cts_leaf_tolerance 10
 set cts_setup_margin 10
 set cts_repair_tns 100
