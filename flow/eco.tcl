@@ -16,9 +16,9 @@ foreach {layer adjustment} $grt_layer_adjustments {
 }
 
 # Time on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_3_eco_before.spef
+# The wires are extracted in a session of their own, since extraction drops the router's patches from the database that it reads.
+exec env EXTRACT_DB=$build_dir/5_2_route.odb EXTRACT_SPEF=$build_dir/5_3_eco_before.spef \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
@@ -29,6 +29,18 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "eco: extracted, worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_before $hold_before]
 report_checks -path_delay min -scenes ff -group_path_count $worst_path_count -fields {slew cap fanout} \
   > $reports/eco_hold_before.rpt
+
+# Keep the routed block when hold is met
+# The SDC's 8 ps of hold uncertainty is the margin. A detailed route after an ECO goes over the whole block at about ten
+# minutes an iteration, so the block is patched only for a real miss.
+if {$hold_before >= 0} {
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_3_eco_before.spef $build_dir/5_3_eco.spef
+  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
+  puts [format "eco: worst hold slack %.1f ps is met, routed block kept" $hold_before]
+  stage_summary eco [dict create drc 0 hold_cells_added 0]
+  exit
+}
 
 # Record the placement and the nets of every cell
 set before {}
@@ -77,22 +89,17 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, [dict size $changed_nets] nets to reroute"
 
 # Reroute the changed nets
-# With nothing changed the routed wires stand, and the router's clean result carries over.
-if {[dict size $changed_nets]} {
-  foreach net [dict values $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
-  detailed_route \
-    -droute_end_iter $droute_end_iteration \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1
-} else {
-  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
 }
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+detailed_route \
+  -droute_end_iter $droute_end_iteration \
+  -output_drc $reports/eco_drc.rpt \
+  -verbose 1
 set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
 puts "eco: $violations violations after detailed routing"
 
@@ -101,9 +108,17 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Write the patched database
+if {$violations} {
+  write_db $build_dir/5_3_eco_violations.odb
+  error "eco: $violations violations left, see $reports/eco_drc.rpt"
+}
+write_db $build_dir/5_3_eco.odb
+puts "eco: wrote $build_dir/5_3_eco.odb"
+
 # Time the patched block
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_3_eco.spef
+exec env EXTRACT_DB=$build_dir/5_3_eco.odb EXTRACT_SPEF=$build_dir/5_3_eco.spef \
+  openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_3_eco.spef
 }
@@ -112,11 +127,3 @@ report_checks -path_delay min -scenes ff -group_path_count $worst_path_count -fi
 puts [format "eco: worst hold slack from %.1f to %.1f ps, worst setup slack from %.1f to %.1f ps" \
   $hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]] $setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 stage_summary eco [dict create drc $violations hold_cells_added $added]
-
-# Write the patched database
-if {$violations} {
-  write_db $build_dir/5_3_eco_violations.odb
-  error "eco: $violations violations left, see $reports/eco_drc.rpt"
-}
-write_db $build_dir/5_3_eco.odb
-puts "eco: wrote $build_dir/5_3_eco.odb"
