@@ -30,15 +30,48 @@ puts [format "eco: extracted, worst setup slack %.1f ps, worst hold slack %.1f p
 report_checks -path_delay min -scenes ff -group_path_count $worst_path_count -fields {slew cap fanout} \
   > $reports/eco_hold_before.rpt
 
-# Keep the routed block when hold is met
+# Start incremental routing
+# The router's callbacks follow every cell change from here on, so it is started before any edit.
+global_route -start_incremental
+
+# Repair setup by Vt swaps
+# An SLVT cell has its LVT twin's footprint and pins, so a swap needs no new routing.
+set swapped 0
+if {$setup_before < $eco_setup_margin} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  puts "eco: repair_timing setup by Vt swaps, margin $eco_setup_margin ps"
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $eco_setup_margin
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "eco: the setup repair added $name, where it may only swap Vt"
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "eco: the setup repair removed cells, where it may only swap Vt"
+  }
+}
+set setup_swapped [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %d cells swapped to a faster Vt, worst setup slack %.1f ps, worst hold slack %.1f ps" $swapped $setup_swapped $hold_swapped]
+
+# Keep the routing when hold is met
 # The SDC's 8 ps of hold uncertainty is the margin. A detailed route after an ECO goes over the whole block at about ten
-# minutes an iteration, so the block is patched only for a real miss.
-if {$hold_before >= 0} {
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+# minutes an iteration, so delay cells are added only for a real miss.
+if {$hold_swapped >= 0} {
+  write_db $build_dir/5_3_eco.odb
   file copy -force $build_dir/5_3_eco_before.spef $build_dir/5_3_eco.spef
   file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
-  puts [format "eco: worst hold slack %.1f ps is met, routed block kept" $hold_before]
-  stage_summary eco [dict create drc 0 hold_cells_added 0]
+  report_checks -path_delay max -scenes ss -group_path_count $worst_path_count -fields {slew cap fanout} \
+    > $reports/eco_setup.rpt
+  puts "eco: hold is met, routing kept, wrote $build_dir/5_3_eco.odb"
+  stage_summary eco [dict create drc 0 vt_swaps $swapped hold_cells_added 0]
   exit
 }
 
@@ -51,7 +84,6 @@ foreach inst [$block getInsts] {
 # Repair hold with the routed cells locked
 # Only the new delay cells are legalized, so every routed cell keeps its place. The global router follows each change, so the rerouted nets get guides.
 remove_fillers
-global_route -start_incremental
 set unlocked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {

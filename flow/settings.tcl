@@ -162,6 +162,8 @@ set droute_end_iteration 64
 # Hold ECO
 # Sign-off reads hold on its own extraction, so the routed block is repaired on extracted wires with a small margin over the SDC's uncertainty.
 set eco_hold_margin 5
+# Setup is brought to this margin over the SDC's uncertainty by Vt swaps alone.
+set eco_setup_margin 10
 set rcx_rules $kit_dir/rcx_patterns.rules
 
 # Read the kit for OpenROAD
