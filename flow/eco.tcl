@@ -65,7 +65,11 @@ puts [format "eco: %d cells swapped to a faster Vt, worst setup slack %.1f ps, w
 # The SDC's 8 ps of hold uncertainty is the margin. A detailed route after an ECO goes over the whole block at about ten
 # minutes an iteration, so delay cells are added only for a real miss.
 if {$hold_swapped >= 0} {
-  write_db $build_dir/5_3_eco.odb
+  if {$swapped} {
+    write_db $build_dir/5_3_eco.odb
+  } else {
+    file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  }
   file copy -force $build_dir/5_3_eco_before.spef $build_dir/5_3_eco.spef
   file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
   report_checks -path_delay max -scenes ss -group_path_count $worst_path_count -fields {slew cap fanout} \
