@@ -81,7 +81,7 @@ proc resolve {net} {
   return $net
 }
 
-# Find where a net leads through buffers and inverters
+# Find where a net leads through buffers, delay cells and inverters
 # Returns each SI pin or scan output that the net reaches, with the inversion on the way.
 proc next_links {net} {
   global loads masters pins aliased
@@ -107,7 +107,7 @@ proc next_links {net} {
       set master [dict get $masters $inst]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^BUF} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
         lappend pending [list [dict get $pins $inst Y] $inverted]
       } elseif {[regexp {^INV} $master] && $pin eq "A"} {
         lappend pending [list [dict get $pins $inst Y] [expr {!$inverted}]]
