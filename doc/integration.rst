@@ -16,14 +16,13 @@ interface.
 Views and figures
 -----------------
 
-Every view is built from the routed database by ``make handoff``. The
-figures in this guide that come from a layout name the run that gave them.
-They were taken on the second routed database (flow of commit 1ea5e84, saved
-as ``build/snap2``) with ``make handoff HANDOFF_SRC=build/snap2 THREADS=4``.
-The next database has a new outline (168.48 x 84.24 um), so the views and
-every table marked *second routed database* must be regenerated from the
-final run, and those tables updated from its ``build/handoff`` folder and
-its sign-off report.
+Every view is built from the routed database by ``make handoff``, and
+``make signoff`` builds them too. The figures in this guide that come from a
+layout name the run that gave them. They were taken on the third routed
+database, which ``make signoff`` built from a clean checkout of commit
+25fb1bd. Its hold-ECO stage came from commit 592a40f and kept the routed
+block unchanged, because hold was met. The LEF, Liberty and SDC files in
+``handoff/`` are the ones that this run wrote, committed in commit 8621a83.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.
@@ -31,10 +30,12 @@ standard cells.
 Outline and pins
 ----------------
 
-The abstract (``margao_etm.lef``) gives the block's size, every pin and the
-obstructions. Signal pins are 0.024 um wide and 0.192 um deep, on M4 on the
-west and east edges and on M5 on the north and south edges, on the kit's
-track grid. Each group is centred on the point given below and runs in the
+The abstract (``margao_etm.lef``) gives the block's size (168.48 x 84.24
+um), every pin and the obstructions. Signal pins are 0.024 um wide and 0.192
+um deep and sit on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges, on the kit's track grid. The core is inset
+2.16 um from the west and east edges and 1.08 um from the north and south
+edges. Each group is centred on the point given below and runs in the
 order listed, west to east on the north and south edges and north to south
 on the west and east edges. M1 to M7 are obstructed over the whole block, so
 your signals must not cross it below M8.
@@ -85,10 +86,10 @@ Clocks
 ------
 
 Both clock pins are on the block's own trees. The Liberty models give each
-clock's insertion delay, from the pin to the registers, as
-``min_clock_tree_path`` and ``max_clock_tree_path``.
+clock's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``.
 
-.. list-table:: Clock insertion delay, rising edge, ps (second routed database)
+.. list-table:: Clock insertion delay in the Liberty models, rising edge, ps (third routed database, ``make signoff``)
    :header-rows: 1
 
    * - corner
@@ -97,20 +98,52 @@ clock's insertion delay, from the pin to the registers, as
      - ``hclk`` min
      - ``hclk`` max
    * - SS, 0.63 V, 100 C
-     - 215.7
-     - 312.1
-     - 62.1
-     - 73.4
+     - 238.9
+     - 306.2
+     - 60.1
+     - 68.1
    * - TT
-     - 162.5
-     - 235.6
-     - 46.4
-     - 55.7
+     - 179.7
+     - 230.0
+     - 45.1
+     - 51.3
    * - FF
-     - 131.9
-     - 192.8
-     - 37.6
-     - 46.0
+     - 146.2
+     - 186.5
+     - 36.6
+     - 42.0
+
+At every corner both Liberty figures read lower than the latency at the
+registers, which the block's clock report gives on the same database with
+extracted parasitics. The port budgets below count from its mean.
+
+.. list-table:: Register clock latency, ps (third routed database, ``env CLOCK_STAGE=6_final openroad -no_init -exit flow/clock_report.tcl``)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest
+     - ``hclk`` mean
+     - ``hclk`` earliest to latest
+   * - SS
+     - 307.3
+     - 279.4 to 335.7
+     - 85.6
+     - 84.3 to 87.2
+   * - TT
+     - 225.6
+     - 204.9 to 247.4
+     - 61.2
+     - 59.9 to 62.9
+   * - FF
+     - 179.7
+     - 163.2 to 197.7
+     - 48.0
+     - 46.7 to 49.8
+
+At SS the SRAM clock pins are reached 5.8 to 19.4 ps after the ``clk``
+registers' mean, the table banks first (313.1 ps) and the delay RAMs last
+(326.7 ps).
 
 Balance your tree so that the block's registers are clocked with your own
 registers that talk to its ports. OpenROAD's ``clock_tree_synthesis`` reads
@@ -135,8 +168,8 @@ hold slack equals the one under the project's constraints. The one exception
 is in shift mode, where the reset pins reach ``hreadyout`` and ``hresp``
 under a ``set_max_delay -ignore_clock_latency``. That bound ignores a
 reference pin's arrival but not a number, so those four ports read one
-``hclk`` arrival more slack (100.0 ps at SS) from the resolved files, on
-paths with more than 5 ns of slack.
+``hclk`` arrival more slack (92.8 ps at SS on the third routed database)
+from the resolved files, on paths with more than 5 ns of slack.
 
 .. list-table:: Functional mode budgets (``constraints/margao_etm_func.sdc``)
    :header-rows: 1
@@ -216,30 +249,36 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on the block's M8 (horizontal) and M9 (vertical)
-straps, 1.6 um wide on a 21.6 um pitch for each net. Connect your grid to
+straps, 1.6 um wide on a 10.8 um pitch for each net. Connect your grid to
 them over the whole block, for example with a pdngen macro grid on the
 instance. The block has no ring and no second supply.
 
-The block's drop was analysed with its grid held at the supply on every M8
-and M9 strap. The specification allows 3% of drop on each rail for the whole
-path, so the drop in your grid down to these straps adds to the block's and
-must stay within what is left.
+The block's drop was analysed with its grid held at the supply on every M9
+strap (15 for each net), on the workload's power at TT. The four SRAMs are
+counted at their Liberty power, 18.3 mW together, which is more than the
+2 mW each that the specification counts. The specification allows 3% of
+drop on each rail for the whole path, so the drop in your grid down to these
+straps adds to the block's and must stay within what is left.
 
-.. list-table:: Static drop of the block (second routed database)
+.. list-table:: Static drop of the block (third routed database, ``signoff run signoff/margao_etm.toml --record``)
    :header-rows: 1
 
    * - figure
-     - value
-   * - worst standard cell
-     - 2.07%
-   * - worst delay RAM pin
-     - 3.73%, with each SRAM counted at its Liberty power plus the locked
-       2 mW, which counts more SRAM power than the specification does
+     - ``VDD``
+     - ``VSS``
+   * - worst node
+     - 0.82%, at a clock buffer near the east edge
+     - 0.80%, at an output buffer near the east edge
+   * - worst SRAM node
+     - 0.58% (``u_delay_ram_i``)
+     - 0.65% (``u_delay_ram_i``)
    * - left for your grid
-     - 0.93%, against the worst standard cell
+     - 2.18%
+     - 2.20%
 
-These figures come from ``signoff run signoff/margao_etm.toml --record`` on
-the second routed database, recorded in ``runs/signoff.csv``.
+The SRAM figures are read from the run's node voltages, where each SRAM is
+one node. Neither rail has a hot spot in the drop maps (``runs/ir_vdd.png``
+and ``runs/ir_vss.png``, drawn by ``make ir-map``).
 
 Scan
 ----
@@ -248,7 +287,7 @@ Every flip-flop but those of the three reset synchronizers is on one of eight
 chains. ``scan_mode`` bypasses the reset synchronizers with the reset pins and
 opens every clock gate. ``scan_en`` selects the shift path.
 
-.. list-table:: Chains (second routed database, ``scan_chains.txt``)
+.. list-table:: Chains (third routed database, ``make signoff``, ``scan_chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -302,11 +341,6 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 Open items
 ----------
 
-- The block is not signed off. Hold misses by 2.0 ps at FF on one table bank
-  address pin, the scan enable drives 4,559 pins from its port buffer, and
-  the drop item stands open (see the README).
-- The outline changes to 168.48 x 84.24 um in the next database. Pin order
-  and layers stay, their positions move with the edges.
 - The Liberty models have no supply pins, leakage or switching power.
 - Only the functional mode has a timing model, and capture has no timing
   mode.

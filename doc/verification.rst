@@ -548,8 +548,8 @@ more in control logic, and repeats the runs above on each. You can run it with:
 
    signoff run signoff/margao_etm.toml --only lock,design,bench,coverage,mutants -j 4
 
-On the RTL with the configuration gates (working tree on commit 92b000b) the
-benches catch 28 of the 30 and 18 of the 20, where the limits are 85% and 70%.
+On the RTL with the configuration gates (commit c9be8e8, and again in the
+sign-off run of the third routed database) the benches catch 28 of the 30 and 18 of the 20, where the limits are 85% and 70%.
 Before the gates they caught 29 and 18. The gates changed the draw, which now
 holds a halfband mutant that no input reaches (31 below). Of the 12 mutants
 in the logic of ``u_config``, only 97 survives, as before, and those on the

@@ -65,3 +65,25 @@ cell means the stage that gives the figure was not reached.
      - 55,095
      - 6,915
      - ``second_signoff.rst``
+   * - trials: grid, leaf clusters, ECO
+     - c9be8e8
+     - placement, tree, ECO on the second database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``closure_trials.rst``
+   * - third route (make signoff, clean checkout)
+     - 25fb1bd
+     - GDS, sign-off PASS
+     - 12.4
+     - 0
+     - 6.6
+     - 0
+     - 0
+     - 51,830
+     - 6,851
+     - ``third_signoff.rst``

@@ -11,43 +11,49 @@ on the 400 MHz fabric clock.
 
 ![routed layout](runs/6_final.png)
 
-The block is **not signed off**. It has been taken through GDS and the
-complete sign-off run. Setup is met at every corner; hold misses by 2.0 ps on
-one SRAM address pin, the scan enable is unbuffered in the routed database,
-and the IR drop item stands open on a limit that counts more SRAM power than
-the requirements do. The RTL is frozen at commit 455807f.
+The block is **signed off** at release 1.0: `signoff run
+signoff/margao_etm.toml --record` printed SIGNOFF PASS on the third routed
+database, with nothing pending. That database was built by `make signoff`
+from a clean checkout (commit 25fb1bd, see [the run
+record](runs/third_signoff.rst) for how the ECO stage of 592a40f joined it);
+later commits change no flow input that it used. The configuration registers
+gained their clock gates at commit c9be8e8, and the RTL is otherwise as frozen
+at 455807f.
 
 ## Targets
 
-Layout figures are from the sign-off run on the second routed database
-(`signoff run signoff/margao_etm.toml --record`, flow of commit 1ea5e84
-before its scan-enable pass, recorded in `runs/signoff.csv`); bench figures
-hold for every commit since 455807f.
+Layout figures are from the sign-off run on the third routed database
+(`runs/signoff.csv`, [record](runs/third_signoff.rst)); bench figures hold for
+every commit since c9be8e8.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup slack +6.2 ps (TT +228.5, FF +311.5) | sign-off `slack`, [record](runs/second_signoff.rst) |
-| hold at FF (and TT, SS) | met | -2.0 ps at FF on 1 of 9,359 endpoints; +9.4 ps at TT, +20.0 ps at SS | sign-off `slack` |
-| envelope latency | at most 36, equal after every reset | 32 in every run and segment | sign-off `bench` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps | setup slack +12.4 ps over the 27 ps uncertainty (TT +243.0, FF +323.6) | sign-off `slack` |
+| hold at FF (and TT, SS) | met | +6.6 ps at FF over the 8 ps uncertainty; +14.3 ps at TT, +21.4 ps at SS | sign-off `slack` |
+| envelope latency | at most 36, equal after every reset | 32 in every run and segment, and after three kinds of reset at D = 0, 1, 255, 511 on the RTL and the final netlist | sign-off `bench`, `make latency-check` ([record](runs/latency_alignment.rst)) |
 | throughput | 1 sample and 2 codes a cycle | 1.000 and 2.000 | bench `test=workload` |
-| I/Q delay | L + D exactly | exact at D = 0, 1, 3, 4, 255, 511 and across live changes | bench `test=align`, `test=delay_change` |
+| I/Q delay | L + D exactly | exact at D = 0, 1, 3, 4, 255, 511 and across live changes | bench `test=align`, `test=delay_change`, `make latency-check` |
 | bit-exact codes and I/Q | against the model | 11 of 11 runs pass on RTL and both netlists | sign-off `bench`, `gatesim` |
-| size | about 50,000 placed cells | 55,095 placed (45,023 logic cells, the rest hold and clock buffers) | sign-off `placement`, `make size-check` |
-| outline | 2:1 from 54% utilization | core 164.16 x 82.08 um at 53.8% | [specification](doc/specification.rst), `make check-floorplan` |
-| SLVT share | at most 25% of cells | 13.3% | `make loop-vt-check` |
-| modulator loop slack | reported | +210.9 ps at SS | `make loop-vt-check` |
+| size | about 50,000 placed cells | 51,830 placed: 45,753 logic, 463 clock, 3,327 hold, 97 scan, 2,190 repair and port buffers | sign-off `placement`, `make size-check` |
+| outline | 2:1 from 54% utilization | die 168.48 x 84.24 um (14,193 um2, aspect 2.00), core 164.16 x 82.08 um at 54.4% | sign-off `goals`, `make check-floorplan` |
+| SLVT share | at most 25% of cells | 15.2% | `make loop-vt-check` ([report](runs/loop_report.rst)) |
+| modulator loop slack | reported | +192.5 ps at SS; DWA pointer +367.1 ps | `make loop-vt-check` |
 | signals on M1 to M7 | | M2 to M7 used, none above | sign-off `routing` |
-| static IR drop | at most 3% per rail | 2.07% at the worst standard cell, 3.73% at a delay RAM pin (see below) | sign-off `ir` |
-| clock slew at TT | at most 60 ps | 30.4 ps | sign-off `clocks` |
-| slew, capacitance | Liberty and SDC limits | 4,559 scan enable pins over (43 ns) | sign-off `electrical` |
-| power (workload, TT) | | 55.2 mW | sign-off `power` |
+| static IR drop | at most 3% per rail, SRAMs at 2 mW or more | 0.82% VDD, 0.80% VSS ([map](runs/ir_vdd.png)) | sign-off `ir` |
+| clock slew at TT | at most 60 ps | 41.3 ps | sign-off `clocks` |
+| clock tree | | latency 307 ps at SS, skew 56 ps; SRAMs within +19 ps of the registers' mean | sign-off `clocks`, `flow/clock_report.tcl` |
+| slew, capacitance | Liberty and SDC limits | none over in either mode | sign-off `electrical` |
+| power (workload, TT) | | 46.0 mW (18.3 mW in the SRAMs) | sign-off `power` |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
 | DRC, LVS | clean | no marker beyond the stock rules; LVS clean | sign-off `drc`, `lvs` |
+| hand-off views | equal to a rebuild | LEF, Liberty at SS/TT/FF, SDC of both modes at each corner | sign-off `rebuilt` |
 
 Figures that rest on the SRAMs' typical-only views (their paths, power and IR
-drop) are estimates. The first routed database (flow of commit 80100aa) is
-recorded in `runs/first_signoff.rst`.
+drop) are estimates. The earlier databases are recorded in
+`runs/first_signoff.rst` and `runs/second_signoff.rst`, and the trials that
+decided the power grid, the leaf clusters and the ECO stage in
+`runs/closure_trials.rst`.
 
 ## Using it
 
@@ -70,14 +76,33 @@ an open supply pin), holds the placed database to the floorplan and scan
 targets (`make check-floorplan`), checks the reset retiming
 (`make check-reset`) and runs `signoff run --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (about two
-hours on 8 threads), runs the complete sign-off and then the own checks:
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views (about an hour and a half on 8 threads), then runs the complete
+sign-off with `--record` and, beside it, the own checks: `check-reset`,
 `xcheck-rtl` and `xcheck-netlist` (four-state reset simulation in Icarus),
 `scan-check` (a pattern flushed through all eight chains of the final
-netlist), `loop-vt-check` (loop slack and SLVT share), `size-check` (placed
-cells and utilization) and `check-reset`. Stage targets: `synth`,
-`floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `final`, `gds`.
-`FD_TAPS` and `THREADS` (default 8) are make variables.
+netlist), `loop-vt-check` (loop slack, DWA pointer slack and SLVT share,
+written to `runs/loop_report.rst`), `size-check` (placed cells by kind and
+utilization), `latency-check` (envelope latency and I/Q alignment on the RTL
+and the final netlist, written to `runs/latency_alignment.rst`) and
+`gate-check` (the configuration clock gates, with a monitor bound into the
+bench). Their log is `build/flow/logs/own_checks.log`. Stage targets:
+`synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`,
+`final`, `gds`. `make ir-map` draws sign-off's drop maps. `FD_TAPS` and
+`THREADS` (default 8) are make variables; the figures here were made at 8
+threads.
+
+## Hand-off views
+
+`make handoff` writes the views from the routed database into `handoff/`:
+the abstract LEF, Liberty timing models at SS, TT and FF (each written in a
+session of its own from constraints without a driving cell), the constraints
+of both modes with every budget and latency resolved to numbers for each
+corner, and gzip-compressed GDS, netlists (with and without supply pins) and
+SPEF. The LEF, Liberty and SDC are committed, and sign-off's `rebuilt` check
+proves them equal to a rebuild. The GDS, netlists and SPEF are rebuilt, not
+committed. `doc/integration.rst` tells the integrator how to use them, and
+`handoff/README.md` how to run the model and regenerate the vectors.
 
 ## Layout of the repository
 
@@ -90,29 +115,28 @@ cells and utilization) and `check-reset`. Stage targets: `synth`,
 | `tests/cases/` | generated vectors and the netlist that the reset check must reject |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts by stage, and own checks |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review, verification |
+| `signoff/` | sign-off configuration, the locked limits and the pending list (empty) |
+| `doc/` | specification, interface, design review, verification, integration, release |
 | `runs/` | run table, run records, report excerpts and pictures |
+| `handoff/` | the committed hand-off views (LEF, Liberty, SDC) and how to use the model |
 
 ## Closed and open
 
-Closed: specification, interface and review table; model and vectors; RTL
-at `FD_TAPS` = 4, frozen at 455807f; testbench covering review findings R1
-to R10 and the second review's cases; constraints for both modes; flow to
-GDS with scan chains, clock tree and routing; the complete sign-off run,
-recorded.
+Closed: specification, interface and three review tables (the third with
+its closing runs); model and vectors; RTL at `FD_TAPS` = 4 with the
+configuration clock gates; testbench covering the review findings; constraints
+for both modes; flow to GDS with scan chains ordered by clock leaf, clock
+tree, routing and a hold and setup ECO stage; power grid with its own straps
+over each SRAM; sign-off PASS, recorded; own checks passing on the signed-off
+database; hand-off views and integration notes; release 1.0
+(`doc/release.rst`).
 
-Open (each stands in `signoff/pending`):
-- Hold at FF misses by 2.0 ps on one table bank address pin; an ECO on the
-  routed database is the next step.
-- The scan enable drives 4,559 pins from its port buffer in the routed
-  database. The scan stage now repairs it, and the next rebuild from that
-  stage includes the fix.
-- IR drop: the locked `macro_mw` is added to each SRAM's own Liberty power,
-  so the analysis counts 5.1 to 8.1 mW per SRAM against the requirements' 2
-  mW. The limit misstates the requirements; the worst standard cell sees
-  2.07%.
-
-Also open: the configuration registers are enable flip-flops on the free
-clock (the planned clock gate on them is not built), and three mutants
-survive that no port can show (reasons in `doc/verification.rst`).
+Open:
+- Two mutants survive in the whole design (a CORDIC bit and a halfband bit
+  that no input can reach) and two in the control logic; reasons in
+  `doc/verification.rst`.
+- The clock insertion delay (307 ps at SS) is set by the tree builder's
+  balancing buffers on the shallow branches, not by the die; gates placed for
+  equally deep branches would lower it.
+- The confirming rebuild of the landing commit by `make signoff` is recorded
+  in `runs/third_signoff.rst` once it has run.
