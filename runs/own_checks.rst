@@ -158,3 +158,24 @@ The two bad copies were made from the saved database with scratch OpenROAD
 scripts that rename the instances and swap the masters in the database. The
 SLVT share on the loop paths has no bar of its own. The wire length counts
 every branch of each net on the path, not only the branch that the path takes.
+
+Die outline, cells by kind and drop maps
+----------------------------------------
+
+``make check-floorplan`` now also holds the die to its outline (aspect 1.98 to
+2.02, at most 14,560 um2). On the second routed database, whose die is 168.48
+x 86.40 um, it reports
+``die_outline FAILED (die 168.48 x 86.40 um, 14556.7 um2 (at most 14560),
+aspect 1.950 (1.98 to 2.02))``
+(``CHECK_DB=build/snap2/6_final.odb openroad -no_init -exit
+scripts/check_floorplan.tcl``), and passes on the third.
+
+``make size-check`` now counts the placed cells by kind (logic, clock, hold,
+scan and repair buffers). The counts are a report, with no bar of their own.
+On the second routed database they were 45,171 logic, 480 clock, 6,458 hold, 9
+scan and 2,977 repair and port buffers.
+
+``make ir-map`` (``scripts/ir_map.py``) draws sign-off's node voltages. It
+stops with ``ir_map: no DIEAREA in /dev/null`` and exit 1 when the DEF that
+gives the die is missing or empty, and with an error when the voltage file
+holds no node.

@@ -79,12 +79,15 @@ foreach {west east edge} {
     "$west [$west_inst getOrient], $east [$east_inst getOrient]"
   verdict back_to_back [expr {[$west_box xMax] == [$east_box xMin] && [$west_box yMin] == [$east_box yMin]}] \
     "$west ends at [microns [$west_box xMax]], $east starts at [microns [$east_box xMin]]"
+  # The macros sit on the M4 track grid, up to one track step inside the core edge, where no row fits.
   if {$edge eq "north"} {
-    set flush [expr {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]}]
+    set gaps [list [expr {[$core yMax] - [$west_box yMax]}] [expr {[$core yMax] - [$east_box yMax]}]]
   } else {
-    set flush [expr {[$west_box yMin] == [$core yMin] && [$east_box yMin] == [$core yMin]}]
+    set gaps [list [expr {[$west_box yMin] - [$core yMin]}] [expr {[$east_box yMin] - [$core yMin]}]]
   }
-  verdict macro_edge $flush "$west and $east flush with the $edge core edge"
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set flush [expr {[tcl::mathfunc::min {*}$gaps] >= 0 && [tcl::mathfunc::max {*}$gaps] < $row_height}]
+  verdict macro_edge $flush "$west and $east flush with the $edge core edge, [microns [tcl::mathfunc::max {*}$gaps]] um inside"
 }
 
 # Macro keep-outs
@@ -108,8 +111,7 @@ verdict keep_out [expr {[llength $intruders] == 0}] \
 
 # Channels
 # A gap beside a macro is either closed (under one row, which holds no cell) or at least the minimum channel wide.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set narrow {}
 dict for {name macro} $macros {
   set box [$macro getBBox]
