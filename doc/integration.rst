@@ -20,9 +20,9 @@ Every view is built from the routed database by ``make handoff``, and
 ``make signoff`` builds them too. The figures in this guide that come from a
 layout name the run that gave them. They were taken on the third routed
 database, which ``make signoff`` built from a clean checkout of commit
-25fb1bd. Its hold-ECO stage came from commit 592a40f and kept the routed
-block unchanged, because hold was met. The LEF, Liberty and SDC files in
-``handoff/`` are the ones that this run wrote, committed in commit 8621a83.
+8621a83 (and, identically, from one of 25fb1bd). Its hold-ECO stage kept the
+routed block unchanged, because hold was met. The LEF, Liberty and SDC files
+in ``handoff/`` are the ones that this run wrote.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.

@@ -4,17 +4,17 @@ margao-etm release 1.0
 Release 1.0 is the envelope tracking modulator as one flat ASAP7 hard macro,
 168.48 x 84.24 um, clocked at 1.1 GHz on ``clk`` and 400 MHz on ``hclk``. It is
 tagged ``v1.0``. The routed database of the release is the third routed
-database, which ``make signoff`` built from a clean checkout; the run record
-(``runs/third_signoff.rst``) says which commits its stages came from. Later
-commits up to the tag change only records, documents and own checks.
+database, which ``make signoff`` built from a clean checkout of commit
+8621a83 (``runs/third_signoff.rst``). Later commits up to the tag change only
+records, documents and own checks.
 
 Verdict
 -------
 
-``signoff run signoff/margao_etm.toml --record`` printed SIGNOFF PASS on that
-database with an empty pending list, and ``signoff run
-signoff/margao_etm.toml --release`` printed the verdict recorded in
-``runs/release.txt``.
+``signoff run signoff/margao_etm.toml --record``, run by ``make signoff``,
+printed SIGNOFF PASS on that database with an empty pending list, and
+``signoff run signoff/margao_etm.toml --release`` printed SIGNOFF PASS, as
+recorded in ``runs/release.txt``.
 
 Figures
 -------

@@ -77,7 +77,7 @@ cell means the stage that gives the figure was not reached.
      - 
      - ``closure_trials.rst``
    * - third route (make signoff, clean checkout)
-     - 25fb1bd
+     - 8621a83
      - GDS, sign-off PASS
      - 12.4
      - 0

@@ -2,19 +2,22 @@ Third routed database
 =====================
 
 The third routed database was built by ``make signoff THREADS=8`` in a clean
-checkout of commit 25fb1bd, with ``build/`` linked to an empty folder. The
-route stage ran into the hold-ECO stage of commit 592a40f, pulled into the
-checkout before that stage started. The ECO found hold met on its own
-extraction (+6.6 ps at FF) and setup at +12.4 ps, so it kept the routed
-database as it was, which is also what the ECO stage of later commits does
-with these figures. No other flow input changed after 25fb1bd, apart from a
-setting that only the ECO stage reads.
+checkout of commit 8621a83, with ``build/`` linked to an empty folder. The
+sign-off run inside it (``signoff run signoff/margao_etm.toml --record``)
+printed SIGNOFF PASS with nothing pending, the own checks beside it all passed
+(``build/flow/logs/own_checks.log``), and ``signoff run
+signoff/margao_etm.toml --release`` on the same database printed the verdict
+in ``release.txt``.
 
-Sign-off ran twice on it: once inside ``make signoff`` (with ``--record``),
-which failed only on the three pending rows that no longer failed and on the
-hand-off views still committed from the second database, and once more with
-``signoff run signoff/margao_etm.toml --record`` after those were renewed
-(commit 8621a83). The second run's verdict is below.
+The same database had been built once before, by ``make signoff`` in a clean
+checkout of commit 25fb1bd, with the ECO stage of commit 592a40f pulled in
+before that stage started. Both builds gave byte-identical global-route and
+routed databases, DEF and Verilog; their SPEF and GDS differ only in the date
+stamps. The views and records of the first build were committed in 8621a83,
+and the second build reproduced them (``rebuilt`` and ``record`` pass). The
+first build's own sign-off failed only on the three pending rows that no
+longer failed and on the hand-off views still committed from the second
+database, and a second run of it after 8621a83 printed SIGNOFF PASS.
 
 What changed
 ------------
@@ -42,7 +45,7 @@ Before and after
 
    * - figure
      - second database (1ea5e84)
-     - third database (25fb1bd)
+     - third database (8621a83)
    * - setup slack SS / TT / FF (ps)
      - 6.2 / 228.5 / 311.5
      - 12.4 / 243.0 / 323.6
@@ -158,11 +161,10 @@ SRAMs are the black rectangles, each reported as one node.
 Own checks
 ----------
 
-``make -k own-checks`` on the same database and checkout: reset retiming,
+The own checks that ``make signoff`` ran beside sign-off: reset retiming,
 four-state reset simulation on the RTL and the synthesized netlist, the scan
 flush (all 8 chains, 0 mismatches), the loop and SLVT report
 (``loop_report.rst``), cells and utilization, the latency and alignment run on
 the RTL and the final netlist (``latency_alignment.rst``) and the
-configuration gate check. The scan flush failed in the first own-check run
-inside ``make signoff``: its trace stopped at the first HB delay cell, and it
-was fixed to follow them before the run recorded here.
+configuration gate check. All passed. In the first build the scan flush had failed: its trace stopped at
+the first HB delay cell, and it was fixed to follow them in commit 7e31c5e.

@@ -11,20 +11,20 @@ on the 400 MHz fabric clock.
 
 ![routed layout](runs/6_final.png)
 
-The block is **signed off** at release 1.0: `signoff run
-signoff/margao_etm.toml --record` printed SIGNOFF PASS on the third routed
-database, with nothing pending. That database was built by `make signoff`
-from a clean checkout (commit 25fb1bd, see [the run
-record](runs/third_signoff.rst) for how the ECO stage of 592a40f joined it);
-later commits change no flow input that it used. The configuration registers
-gained their clock gates at commit c9be8e8, and the RTL is otherwise as frozen
-at 455807f.
+The block is **signed off** at release 1.0: `make signoff` from a clean
+checkout of commit 8621a83 rebuilt the third routed database, and its
+`signoff run signoff/margao_etm.toml --record` printed SIGNOFF PASS with
+nothing pending; `--release` on the same database printed SIGNOFF PASS too
+([record](runs/third_signoff.rst), [release run](runs/release.txt)). The own
+checks passed on it. Later commits change no flow input. The configuration
+registers gained their clock gates at commit c9be8e8, and the RTL is
+otherwise as frozen at 455807f.
 
 ## Targets
 
 Layout figures are from the sign-off run on the third routed database
-(`runs/signoff.csv`, [record](runs/third_signoff.rst)); bench figures hold for
-every commit since c9be8e8.
+(`runs/signoff.csv`, [record](runs/third_signoff.rst), commit 8621a83); bench
+figures hold for every commit since c9be8e8.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -138,5 +138,3 @@ Open:
 - The clock insertion delay (307 ps at SS) is set by the tree builder's
   balancing buffers on the shallow branches, not by the die; gates placed for
   equally deep branches would lower it.
-- The confirming rebuild of the landing commit by `make signoff` is recorded
-  in `runs/third_signoff.rst` once it has run.
