@@ -22,6 +22,11 @@ hierarchy -check -top $design_name
 # Keep the clock gates as instantiated
 setattr -set keep 1 t:ICG*
 
+# Map the register arrays to flops word by word
+# Left to the coarse pass, ports that write neighbouring words in the same cycle merge into wide ports, and the flops of four words then carry the first word's name.
+yosys proc
+yosys memory -nowiden
+
 # Run coarse synthesis per unit
 puts "synth: coarse"
 synth -top $design_name -run :fine
