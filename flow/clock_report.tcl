@@ -149,4 +149,15 @@ foreach inst [get_cells -hierarchical *u_macro] {
     puts "clock: $line"
   }
 }
+
+# Estimate the clock network's power at tt
+# The timer's default activity toggles every clock net at its clock's rate, as the sustained workload does with the datapath gates open. The figure follows the tree alone, so trees compare on it from the tree stage on; sign-off's clock_power_mw uses the workload's own activity and read 3.92 mW on the build of commit 80d0655, where this read 3.88 mW at the tree stage and 3.79 mW on the routed database.
+tee -quiet -variable power_log [list report_power -scene tt -digits 4]
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_log -> internal switching leakage total]} {
+  error "clock: no Clock row in the power report"
+}
+set line [format "clock network power at tt, default activity: %.3f mW (internal %.3f, switching %.3f, leakage %.4f)" \
+  [expr {1e3 * $total}] [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}]]
+puts $report $line
+puts "clock: $line"
 close $report

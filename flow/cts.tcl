@@ -135,6 +135,7 @@ foreach gate_name $cts_clone_gates {
 detailed_placement
 
 # Build the tree
+# Dummy loads are left out. The tree builder hangs inverters and buffers that drive nothing on light leaves to even their delays; in a tree-stage trial on the scan database of commit 71b2042 they made 0.47 mW of the 4.11 mW that the clock report estimated for the tree at tt, and left out they cost 0.9 ps of skew at ss (runs/tree_trials.rst).
 puts "cts: clock_tree_synthesis, root $cts_root_buffer, buffers $cts_buffers"
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
@@ -143,7 +144,8 @@ clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -dont_use_dummy_load
 report_cts -out_file $reports/cts.rpt
 
 # Legalize the tree
