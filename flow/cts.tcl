@@ -268,12 +268,74 @@ foreach entry $sram_gates {
   $gate setPlacementStatus PLACED
 }
 
-# Move the gates' feeds up the tree
-# Each feed that moves up loads the nets above the others, which then arrive later, so a second pass takes them up again where needed.
+# Choose each gate's feed on the ungated tree
+# Climbing one chain moved a feed a whole delay buffer at a time, and the six gates on one net loaded it, so that in a tree-stage trial the pins ended 10.7 to 21.1 ps after the mean at ss. Every net of the ungated tree that drives no register is a candidate: the four whose own arrival, plus the gate's present delay to the pin, comes nearest the target are tried, and the nearest measured is kept. A second pass chooses again once every gate hangs on the tree.
+proc ungated_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set drives_flops 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {!$drives_flops && $driver ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+}
+
+proc best_feed {input probe target candidates} {
+  estimate_parasitics -placement
+  set feed [$input getNet]
+  set arrival [get_property [get_pins $probe] arrival_max_rise]
+  set offset [expr {$arrival - [driver_arrival $feed]}]
+  set guesses {}
+  foreach net $candidates {
+    lappend guesses [list $net [expr {abs([driver_arrival $net] + $offset - $target)}]]
+  }
+  set best $feed
+  set best_arrival $arrival
+  foreach guess [lrange [lsort -real -index 1 $guesses] 0 3] {
+    set net [lindex $guess 0]
+    if {$net eq $feed} continue
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set trial [get_property [get_pins $probe] arrival_max_rise]
+    if {abs($trial - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $trial
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  return [list [$best getName] [get_property [get_pins $probe] arrival_max_rise]]
+}
+
+set feed_nets [ungated_nets [$block findNet clk]]
+puts "cts: [llength $feed_nets] nets of the ungated tree drive no register"
 foreach pass {1 2} {
   foreach entry $sram_gates {
     lassign $entry name pin gate_name
-    lassign [climb [[$block findInst $gate_name] findITerm CLK] "$name/$pin" $target] feed arrival
+    lassign [best_feed [[$block findInst $gate_name] findITerm CLK] "$name/$pin" $target $feed_nets] feed arrival
     puts [format "cts: pass %d, %s/%s gated by %s fed from %s, arrival %.1f ps against %.1f ps at ss" \
       $pass $name $pin $gate_name $feed $arrival $target]
   }
