@@ -226,9 +226,24 @@ foreach leaf $leaves {
   puts [format "cts: leaf %s from %.1f to %.1f ps, fed from %s" [$leaf getName] $before $arrival $feed]
 }
 
+# Register arrivals before the SRAM gates hang on the tree, against which their feeds are judged
+proc register_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+estimate_parasitics -placement
+set register_pins [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"]
+set baseline [register_arrivals $register_pins]
+
 # Hang each SRAM clock gate on the register tree
-# Each gate drives its pin through its own buffer, which keeps the pin's slew. Gate and buffer stand just outside the soft blockage in front of the pin. The gate is first fed from the net that feeds the nearest free leaf.
+# Each gate drives its pin through its own buffer, which keeps the pin's slew. Gate and buffer stand just outside the soft blockage in front of the pin. Each gate's first feed, taken when its turn comes, is the net that feeds the nearest free leaf.
 set sram_buffer [[ord::get_db] findMaster $sram_clock_buffer]
+set first_feeds {}
+set feed_buffers {}
 foreach entry $sram_gates {
   lassign $entry name pin gate_name
   set sram [$block findInst $name]
@@ -254,7 +269,17 @@ foreach entry $sram_gates {
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $clock_net
   [$sram findITerm $pin] connect $clock_net
-  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  dict set first_feeds $gate_name [[$nearest findITerm A] getNet]
+
+  # The gate takes its clock through a feed buffer, which stands beside the net that feeds it
+  set feed_name "clkbuf_sram_feed_[string map {. _} $gate_name]"
+  set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $feed_name]
+  set feed_net [odb::dbNet_create $block "clknet_sram_feed_[string map {. _} $gate_name]"]
+  $feed_net setSigType CLOCK
+  [$feed_buffer findITerm Y] connect $feed_net
+  [$gate findITerm CLK] connect $feed_net
+  $feed_buffer setPlacementStatus PLACED
+  dict set feed_buffers $gate_name $feed_buffer
 
   set side [expr {[$sram getOrient] eq "R0" ? -1 : 1}]
   set sram_box [$sram getBBox]
@@ -269,6 +294,7 @@ foreach entry $sram_gates {
 }
 
 # Choose each gate's feed on the ungated tree
+# Each gate takes its clock through a feed buffer that stands beside the driver of its feed, so that the long wire to the gate loads the buffer and not the tree: hung on a net high up the tree without one, four gates' long wires put the DWA's port registers 31 ps after the mean, and with a bound on how much later any register may come, no feed passed. A feed is refused where it leaves any register's arrival more than cts_feed_shift later than before the gates were hung; the gates still to be chosen hang on nothing yet.
 # Climbing one chain moved a feed a whole delay buffer at a time, and the six gates on one net loaded it, so that in a tree-stage trial the pins ended 10.7 to 21.1 ps after the mean at ss. Every net of the ungated tree that drives no register is a candidate: the four whose own arrival, plus the gate's present delay to the pin, comes nearest the target are tried, and the nearest measured is kept. A second pass chooses again once every gate hangs on the tree.
 proc ungated_nets {root} {
   set nets {}
@@ -301,10 +327,24 @@ proc driver_arrival {net} {
   return [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
 }
 
-proc best_feed {input probe target candidates} {
+proc lateness {register_pins baseline} {
+  set late 0.0
+  foreach old_arrival $baseline new_arrival [register_arrivals $register_pins] {
+    set late [expr {max($late, $new_arrival - $old_arrival)}]
+  }
+  return $late
+}
+
+proc place_beside {inst net} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $inst setLocation $x $y
+}
+
+proc best_feed {input probe target candidates register_pins baseline max_late} {
   estimate_parasitics -placement
   set feed [$input getNet]
   set arrival [get_property [get_pins $probe] arrival_max_rise]
+  set bound $max_late
   set offset [expr {$arrival - [driver_arrival $feed]}]
   set guesses {}
   foreach net $candidates {
@@ -317,8 +357,10 @@ proc best_feed {input probe target candidates} {
     if {$net eq $feed} continue
     $input disconnect
     $input connect $net
+    place_beside [$input getInst] $net
     estimate_parasitics -placement
     set trial [get_property [get_pins $probe] arrival_max_rise]
+    if {[lateness $register_pins $baseline] > $bound} continue
     if {abs($trial - $target) < abs($best_arrival - $target)} {
       set best $net
       set best_arrival $trial
@@ -326,6 +368,7 @@ proc best_feed {input probe target candidates} {
   }
   $input disconnect
   $input connect $best
+  place_beside [$input getInst] $best
   estimate_parasitics -placement
   return [list [$best getName] [get_property [get_pins $probe] arrival_max_rise]]
 }
@@ -335,7 +378,13 @@ puts "cts: [llength $feed_nets] nets of the ungated tree drive no register"
 foreach pass {1 2} {
   foreach entry $sram_gates {
     lassign $entry name pin gate_name
-    lassign [best_feed [[$block findInst $gate_name] findITerm CLK] "$name/$pin" $target $feed_nets] feed arrival
+    set clock_input [[dict get $feed_buffers $gate_name] findITerm A]
+    if {[$clock_input getNet] eq "NULL"} {
+      $clock_input connect [dict get $first_feeds $gate_name]
+      place_beside [$clock_input getInst] [dict get $first_feeds $gate_name]
+    }
+    lassign [best_feed $clock_input "$name/$pin" $target $feed_nets \
+      $register_pins $baseline $cts_feed_shift] feed arrival
     puts [format "cts: pass %d, %s/%s gated by %s fed from %s, arrival %.1f ps against %.1f ps at ss" \
       $pass $name $pin $gate_name $feed $arrival $target]
   }

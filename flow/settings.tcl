@@ -136,6 +136,8 @@ set cts_leaf_lead 20
 # The 1,704 registers behind the I/Q delay unit's gate need five buffer levels under one gate, and every other branch is padded to them. At the tree stage, copies of at most 250 sinks took the mean register insertion at SS from 331.7 to 309.0 ps and the skew from 66.9 to 35.2 ps; copies of 400 gave 292.6 and 56.4 ps, and 63.7 ps of skew in sign-off.
 set cts_clone_gates {u_dp_gate_iq_delay.u_cell}
 set cts_clone_size 250
+# The SRAM gates' feeds may make no register's clock arrival later than this, in ps at SS
+set cts_feed_shift 5
 set cts_setup_margin 10
 set cts_repair_tns 100
 # The fast corner reads hold a few ps worse once the wires are extracted, so repair keeps a margin.
