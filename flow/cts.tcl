@@ -401,8 +401,14 @@ report_clock_skew -scenes ss > $reports/cts_skew_before_repair.rpt
 
 # Repair setup at the slow corner
 # The critical-cell Vt swap pass had not finished after four minutes here, so it is skipped. Cells are still swapped to SLVT one by one in the main passes.
+# Both modes hold scan_en and scan_mode constant, and repair_design leaves a constant net alone. Once the SRAM gates stood beside their pins, the one port buffer of scan_mode drove every clock gate's SE and the reset bypasses with up to 360 ps of slew at SS in sign-off, against 320 ps, so the case analysis is lifted for this repair.
 puts "cts: repair_design"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set mode_buffer [[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst]
+puts "cts: scan_mode port buffer drives [expr {[llength [[[$mode_buffer findITerm Y] getNet] getITerms]] - 1}] pins after repair"
 estimate_parasitics -placement
 puts "cts: repair_timing setup, margin $cts_setup_margin ps"
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $cts_repair_tns -skip_crit_vt_swap
