@@ -226,6 +226,39 @@ foreach leaf $leaves {
   puts [format "cts: leaf %s from %.1f to %.1f ps, fed from %s" [$leaf getName] $before $arrival $feed]
 }
 
+# Pull in the configuration gates
+# The coefficient registers behind the two configuration gates launch into the fractional delay filter, whose registers the tree clocks early. The tree builder padded the gates' branches to about 35 ps after the registers' mean, and on the build of commit 7a24db2 the worst setup path at SS ran from u_config.coef_q to u_fracdelay with 76 ps of clock skew against it and ended at +7.1 ps, all on SLVT cells. Their feeds climb as the free leaves' do, towards the same point ahead of the mean.
+proc first_register {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  error "cts: no register below [$net getName]"
+}
+
+foreach gate_name $cts_early_gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $gate_name to pull in"
+  }
+  set probe [first_register [[$gate findITerm GCLK] getNet]]
+  set before [get_property [get_pins $probe] arrival_max_rise]
+  lassign [climb [$gate findITerm CLK] $probe [expr {$target - $cts_leaf_lead}]] feed arrival
+  puts [format "cts: gate %s from %.1f to %.1f ps at %s, fed from %s" $gate_name $before $arrival $probe $feed]
+}
+
 # Register arrivals before the SRAM gates hang on the tree, against which their feeds are judged
 proc register_arrivals {pins} {
   set arrivals {}

@@ -138,6 +138,8 @@ set cts_clone_gates {u_dp_gate_iq_delay.u_cell}
 set cts_clone_size 250
 # The SRAM gates' feeds may make no register's clock arrival later than this, in ps at SS
 set cts_feed_shift 5
+# Clock gates whose branches are pulled in towards the free leaves, for the coefficient paths' setup
+set cts_early_gates {u_config.u_apply_gate.u_cell u_config.u_pending_gate.u_cell}
 set cts_setup_margin 10
 set cts_repair_tns 100
 # The fast corner reads hold a few ps worse once the wires are extracted, so repair keeps a margin.
