@@ -227,7 +227,7 @@ foreach leaf $leaves {
 }
 
 # Pull in the configuration gates
-# The coefficient registers behind the two configuration gates launch into the fractional delay filter, whose registers the tree clocks early. The tree builder padded the gates' branches to about 35 ps after the registers' mean, and on the build of commit 7a24db2 the worst setup path at SS ran from u_config.coef_q to u_fracdelay with 76 ps of clock skew against it and ended at +7.1 ps, all on SLVT cells. Their feeds climb as the free leaves' do, towards the same point ahead of the mean.
+# The coefficient registers behind the two configuration gates launch into the fractional delay filter, whose registers the tree clocks early. The tree builder padded the gates' branches to about 35 ps after the registers' mean, and on the build of commit 7a24db2 the worst setup path at SS ran from u_config.coef_q to u_fracdelay with 76 ps of clock skew against it and ended at +7.1 ps, all on SLVT cells. Their feeds climb as the free leaves' do, towards the registers' mean. Aimed 20 ps ahead of the mean as the free leaves are, they reached it, and the earliest coefficient registers came 49 ps ahead of the mean, with 73 ps of skew at the tree stage.
 proc first_register {net} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -255,7 +255,7 @@ foreach gate_name $cts_early_gates {
   }
   set probe [first_register [[$gate findITerm GCLK] getNet]]
   set before [get_property [get_pins $probe] arrival_max_rise]
-  lassign [climb [$gate findITerm CLK] $probe [expr {$target - $cts_leaf_lead}]] feed arrival
+  lassign [climb [$gate findITerm CLK] $probe $target] feed arrival
   puts [format "cts: gate %s from %.1f to %.1f ps at %s, fed from %s" $gate_name $before $arrival $probe $feed]
 }
 
