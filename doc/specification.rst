@@ -835,17 +835,41 @@ the tree, aiming 20 ps ahead of the estimated register mean
 branches come out about 20 ps earlier than the placement estimate, while the
 chain of delay buffers does not.
 
+The tree builder's dummy loads (cells that drive nothing, hung on light
+leaves to even their delays) are left out. In a tree-stage trial they drew
+0.47 mW of a 4.11 mW tree at TT, and leaving them out cost 0.9 ps of skew at
+SS.
+
+Registers behind the two configuration gates, ``u_config.u_apply_gate`` and
+``u_config.u_pending_gate``, launch the coefficient paths into the fractional
+delay filter, whose registers the tree clocks early. The tree builder pads
+these two branches to about 35 ps after the register mean, so once the tree
+is built their feeds move up the tree in the same way as the free leaves'
+(``cts_early_gates``), aiming at the estimated register mean itself. Aimed
+20 ps ahead, as the free leaves are, their earliest registers came 49 ps
+ahead of the mean, with 73 ps of skew at the tree stage.
+
 The SRAM gates are taken off the clock before the tree is built, because the
 tree builder would give them a branch of their own, clocked well before the
 registers. Once the tree stands, each SRAM gate is placed just outside the
-keep-out in front of its macro pin, beside a ``BUFx16f`` buffer, the SRAM clock
-buffer of release 1.0, and drives the pin through it, so the pin keeps the slew
-of release 1.0. The gate's clock input is first connected to the net that
-feeds the nearest leaf buffer with no clock gate above it, on the ungated part
-of the tree, and the connection then moves up the tree, one level at a time,
-while that brings the pin's arrival nearer the registers' mean. The gate adds
-its own delay ahead of the buffer, so its feed ends up higher than that of the
-SRAM buffer of release 1.0. Each move loads the nets above the other gates,
-which then arrive later, so the feeds are moved in two passes.
-Every SRAM clock pin must be reached within 20 ps of the
-mean arrival at the ``clk`` registers at SS.
+keep-out in front of its macro pin, beside a ``BUFx16f`` buffer, the SRAM
+clock buffer of release 1.0, and drives the pin through it, so the pin keeps
+the slew of release 1.0. The gate takes its own clock through a feed buffer
+(``BUFx12``, named ``clkbuf_sram_feed_`` after the gate), which stands beside
+the driver of the net that feeds it, so that the long wire to the gate loads
+that buffer and not the tree. Every net of the ungated part of the tree that
+drives no register is a candidate feed. For each gate, the four candidates
+whose own arrival, plus the gate's present delay to its pin, comes nearest
+the register mean are tried, and the one whose measured pin arrival comes
+nearest is kept. A candidate is refused where it would make any register
+arrive more than ``cts_feed_shift`` (5 ps) later than before the SRAM gates
+were hung. Each choice loads the tree above the other gates, so the feeds
+are chosen in two passes. Every SRAM clock pin must be reached within 20 ps
+of the mean arrival at the ``clk`` registers at SS.
+
+Both modes hold ``scan_en`` and ``scan_mode`` constant, and the repair of
+slew and capacitance leaves a constant net alone, so the clock tree stage
+lifts that case analysis while it repairs the design. The ``scan_mode`` port
+buffer would otherwise drive every clock gate's test enable and the reset
+bypasses, which are spread over the whole core once the SRAM gates stand
+beside their pins.

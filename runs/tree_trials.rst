@@ -176,3 +176,99 @@ choice arrived 29 ps later. The stage now chooses every feed twice, once all
 the gates hang on the chain. The release build chose the same feed
 (``delaynet_16_clk``) for every gate in both passes, and its tree stage gave
 exactly the figures of trial B, on 8 threads instead of 4.
+
+Trials on the word-mapped netlist
+---------------------------------
+
+Mapping the register arrays word by word in synthesis (commit 71b2042)
+changed the netlist, so the tree was judged again at the tree stage, from
+the scan database of that netlist, with ``THREADS=4``. The own clock report
+now also estimates the clock network's power at TT with the timer's default
+activity, so that trees compare on it before routing. On the two earlier
+release builds that estimate, taken at the tree stage, read 3.75 and 3.88 mW
+against sign-off's 3.73 and 3.92 mW.
+
+Each trial below tested one change of ``flow/cts.tcl`` on that database, and
+the change was kept, or not, on the figures given. The trial databases and
+logs are no longer on the machine; the figures are those written into the
+flow's comments and commit messages when each trial ended.
+
+.. list-table:: Tree-stage trials on the word-mapped netlist, figures at SS unless named
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - trial
+     - change
+     - result
+     - kept
+   * - E0
+     - the tree of the second release build
+     - clock network 4.11 mW at TT, of which the tree builder's dummy loads
+       drew 0.47 mW
+     - reference
+   * - E1
+     - no dummy loads (commit 7a24db2)
+     - 3.64 mW, with 0.9 ps more skew
+     - yes, and built as the third release build
+   * - E2
+     - SRAM feeds climbing one chain of delay buffers, as before
+     - SRAM pins 10.7 to 21.1 ps after the register mean; the chain moves a
+       feed by a whole delay buffer, and six gates loaded one net
+     - reference
+   * - E3
+     - each SRAM gate tries the four nets of the ungated tree nearest the
+       target, twice (commit f8e48a1)
+     - pins within 8 ps of the mean after the second pass
+     - yes
+   * - E4
+     - as E3, but on nets high up the tree with no buffer between
+     - four gates' long wires put the DWA's port registers 31 ps after the
+       mean
+     - no
+   * - E4b
+     - as E4, and no register may come more than 5 ps later than before the
+       gates hung
+     - no candidate feed passed the bound
+     - no
+   * - E5
+     - as E4b, with a feed buffer beside each feed (commit 6c13366)
+     - its figures were not kept; the same tree stage is part of E8
+     - yes
+   * - E6
+     - ``scan_mode`` repaired with its case analysis lifted (commit 2e9e72f)
+     - the ``scan_mode`` port buffer drives 5 pins after repair
+     - yes
+   * - E7
+     - the configuration gates' feeds climb, aimed 20 ps ahead of the mean
+       (commit d3f9b74)
+     - the coefficient registers' branch reached 265.8 ps against a mean of
+       315.1 ps, skew 73.1 ps
+     - no
+   * - E8
+     - the configuration gates aimed at the mean (commit b993c8a)
+     - the tree stage of the fourth release build (8 threads): register
+       mean 316.4 ps, skew 46.7 ps, 24 delay buffers, port registers within
+       +22.4 ps of the mean, SRAM pins -5.6 to +8.2 ps from it; clock network
+       3.70 mW at TT; setup +8.6 ps and hold +9.6 ps after repair. The apply
+       gate's registers came from 357.0 to 327.9 ps, 8.7 ps after the mean,
+       and the pending gate's from 344.8 to 321.7 ps
+     - yes, in the fourth release build
+
+E8 is the own clock report on the tree-stage database of the fourth release
+build (``env CLOCK_STAGE=4_2_cts THREADS=4 openroad -no_init -exit
+flow/clock_report.tcl``, commit b993c8a)::
+
+   worst register clock slew at tt: 31.8 ps (u_fracdelay.upper_q[1][10]_reg/CLK)
+   clk tt: 4441 registers, latency mean 230.4 ps, from 212.2 to 248.9 ps, skew 36.7 ps; 144 port registers, farthest +18.5 ps from the mean, 0 outside 30 ps
+   clk ss: 4441 registers, latency mean 316.4 ps, from 292.1 to 338.8 ps, skew 46.7 ps; 144 port registers, farthest +22.4 ps from the mean, 0 outside 30 ps
+   clk ff: 4441 registers, latency mean 182.0 ps, from 167.0 to 198.1 ps, skew 31.1 ps; 144 port registers, farthest +16.1 ps from the mean, 0 outside 30 ps
+   hclk tt: 123 registers, latency mean 61.4 ps, from 60.0 to 62.9 ps, skew 2.9 ps; 111 port registers, farthest -1.5 ps from the mean, 0 outside 30 ps
+   hclk ss: 123 registers, latency mean 86.4 ps, from 84.6 to 88.2 ps, skew 3.6 ps; 111 port registers, farthest -1.8 ps from the mean, 0 outside 30 ps
+   hclk ff: 123 registers, latency mean 48.0 ps, from 46.7 to 49.2 ps, skew 2.5 ps; 111 port registers, farthest -1.3 ps from the mean, 0 outside 30 ps
+   u_delay_ram_i.u_macro/wclk at ss: arrival 310.8 ps, -5.6 ps from the clk registers' mean; slew at tt 18.8 ps
+   u_delay_ram_i.u_macro/rclk at ss: arrival 311.2 ps, -5.3 ps from the clk registers' mean; slew at tt 19.7 ps
+   u_delay_ram_q.u_macro/wclk at ss: arrival 312.3 ps, -4.1 ps from the clk registers' mean; slew at tt 19.2 ps
+   u_delay_ram_q.u_macro/rclk at ss: arrival 312.4 ps, -4.0 ps from the clk registers' mean; slew at tt 20.2 ps
+   u_table_bank0.u_macro/clk at ss: arrival 324.6 ps, +8.2 ps from the clk registers' mean; slew at tt 19.8 ps
+   u_table_bank1.u_macro/clk at ss: arrival 313.8 ps, -2.7 ps from the clk registers' mean; slew at tt 19.8 ps
+   clock network power at tt, default activity: 3.701 mW (internal 1.699, switching 2.001, leakage 0.0012)
