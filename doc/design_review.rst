@@ -112,7 +112,10 @@ First review
        at TT. On the second release 1.1 build (commit 80d0655, ``make
        signoff THREADS=8``) both passed again, and the own clock report gave
        SRAM pin slews of 17.8 to 21.0 ps at TT and arrivals 3.7 to 8.8 ps
-       after the registers' mean at SS.
+       after the registers' mean at SS. On the fourth, the release database
+       (commit b993c8a, ``make signoff THREADS=8``), both passed, with pin
+       slews of 17.7 to 19.4 ps at TT and arrivals from 11.2 ps before to
+       8.8 ps after the mean at SS.
    * - R11
      - The ceiling of 100,000 cells in the limits lets a netlist of 150,000
        cells pass the size check.
@@ -277,10 +280,14 @@ the setup of the gate enables at SS or in the table read path.
        delay buffers and port register arrival for each split size); sign-off
        ``clocks``; the own clock report at each corner. On the second release
        1.1 build (commit 80d0655, ``make signoff THREADS=8``), with copies of
-       250 sinks, the registers' mean insertion at SS is 285.9 ps and the
-       skew 42.4 ps, with every port register within 15.5 ps of the mean.
-       The clock power of that build, 3.92 mW, misses its 3.79 mW goal and
-       is pending.
+       250 sinks, the registers' mean insertion at SS was 285.9 ps and the
+       skew 42.4 ps, with every port register within 15.5 ps of the mean,
+       but the clock power, 3.92 mW, missed its 3.79 mW goal. On the fourth
+       build, the release database (commit b993c8a, ``make signoff
+       THREADS=8``), without dummy loads and with the SRAM gates on feed
+       buffers, the mean insertion at SS is 295.0 ps (goal 307 ps met, the
+       285.9 ps target missed by 9.1 ps), the skew 51.9 ps, every port
+       register within 24.1 ps of the mean, and the clock power 3.57 mW.
    * - V2
      - Once gated, three SRAMs draw less on the workload than the 2 mW that
        the requirement counts for each SRAM in the static drop (shadow bank
@@ -297,7 +304,10 @@ the setup of the gate enables at SS or in the table read path.
        (``power/instances.tsv`` of the sign-off run) in the run record. On
        the second release 1.1 build (commit 80d0655, ``make signoff
        THREADS=8``), ``ir`` passed with the allowance at 0.94% worst drop,
-       and the power is 38.67 mW, or 34.07 mW on Liberty power alone.
+       and the power was 38.67 mW, or 34.07 mW on Liberty power alone. On
+       the fourth, the release database (commit b993c8a), ``ir`` passed at
+       0.85% worst drop, and the power is 38.11 mW, or 33.51 mW on Liberty
+       power alone.
    * - V3
      - The plan's gate of ICGx3 or larger, sized by the flow, cannot be built.
        ``etm_clock_gate`` names ICGx2, every stage keeps the ICG cells as
@@ -312,5 +322,12 @@ the setup of the gate enables at SS or in the table read path.
      - Sign-off ``electrical``; the own clock report (slew at TT and arrival
        at SS of each SRAM clock pin). On the second release 1.1 build (commit
        80d0655, ``make signoff THREADS=8``), ``electrical`` passed, and the
-       SRAM pins have 17.8 to 21.0 ps of slew at TT and arrive 3.7 to 8.8 ps
-       after the registers' mean at SS.
+       SRAM pins had 17.8 to 21.0 ps of slew at TT and arrived 3.7 to 8.8 ps
+       after the registers' mean at SS. The third build (commit 7a24db2)
+       missed the 20 ps by 2.6 ps on one pin (+22.6 ps), and ``electrical``
+       failed on the ``scan_mode`` net that reaches the gates' test enables;
+       both were answered at the tree stage. On the fourth, the release
+       database (commit b993c8a, ``make signoff THREADS=8``),
+       ``electrical`` passed, and the SRAM pins have 17.7 to 19.4 ps of slew
+       at TT and arrive from 11.2 ps before to 8.8 ps after the registers'
+       mean at SS.

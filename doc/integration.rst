@@ -18,11 +18,11 @@ Views and figures
 
 Every view is built from the routed database by ``make handoff``, and
 ``make signoff`` builds them too. The figures in this guide that come from a
-layout name the run that gave them. They were taken on the second release
-1.1 build, which ``make signoff THREADS=8`` built from a clean checkout of
-commit 80d0655. Its ECO stage swapped Vt on the routed block and added no
-hold cell, because hold was met. The LEF, Liberty and SDC files in
-``handoff/`` were rebuilt from that database.
+layout name the run that gave them. They were taken on the fourth release
+1.1 build, the release database, which ``make signoff THREADS=8`` built from
+a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
+block and added no hold cell, because hold was met. The LEF, Liberty and SDC
+files in ``handoff/`` were rebuilt from that database.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.
@@ -89,7 +89,7 @@ Both clock pins are on the block's own trees. The Liberty models give each
 clock's insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``.
 
-.. list-table:: Clock insertion delay in the Liberty models, rising edge, ps (second release 1.1 build, commit 80d0655, ``make signoff THREADS=8``)
+.. list-table:: Clock insertion delay in the Liberty models, rising edge, ps (fourth release 1.1 build, commit b993c8a, ``make signoff THREADS=8``)
    :header-rows: 1
 
    * - corner
@@ -98,26 +98,26 @@ clock's insertion delay as ``min_clock_tree_path`` and
      - ``hclk`` min
      - ``hclk`` max
    * - SS, 0.63 V, 100 C
-     - 224.9
-     - 279.1
-     - 61.0
-     - 69.3
+     - 231.0
+     - 293.6
+     - 59.9
+     - 69.6
    * - TT
-     - 168.5
-     - 208.6
-     - 45.6
-     - 52.1
+     - 173.2
+     - 219.5
+     - 44.9
+     - 52.4
    * - FF
-     - 136.8
-     - 168.8
-     - 37.0
-     - 42.7
+     - 140.0
+     - 178.2
+     - 36.6
+     - 43.0
 
 At every corner the Liberty minimum reads lower than the earliest register
 latency, and the maximum lower than the latest, as the block's clock report
 gives them on the same database with extracted parasitics. The port budgets below count from its mean.
 
-.. list-table:: Register clock latency, ps (second release 1.1 build, commit 80d0655, ``env CLOCK_STAGE=6_final openroad -no_init -exit flow/clock_report.tcl``)
+.. list-table:: Register clock latency, ps (fourth release 1.1 build, commit b993c8a, ``env CLOCK_STAGE=6_final openroad -no_init -exit flow/clock_report.tcl``)
    :header-rows: 1
 
    * - corner
@@ -126,25 +126,26 @@ gives them on the same database with extracted parasitics. The port budgets belo
      - ``hclk`` mean
      - ``hclk`` earliest to latest
    * - SS
-     - 285.9
-     - 266.5 to 308.9
-     - 86.7
-     - 85.1 to 88.2
+     - 295.0
+     - 268.9 to 320.8
+     - 85.3
+     - 83.5 to 88.1
    * - TT
-     - 209.2
-     - 194.3 to 226.2
-     - 62.2
-     - 60.4 to 63.6
+     - 215.9
+     - 196.8 to 235.4
+     - 61.2
+     - 59.4 to 63.6
    * - FF
-     - 166.2
-     - 154.0 to 180.0
-     - 48.9
-     - 47.1 to 50.4
+     - 171.6
+     - 156.0 to 188.5
+     - 48.2
+     - 46.4 to 50.5
 
 Each SRAM clock pin has a clock gate of its own. At SS the pins are reached
-3.7 to 8.8 ps after the ``clk`` registers' mean (same report).
+from 11.2 ps before to 8.8 ps after the ``clk`` registers' mean (same
+report).
 
-.. list-table:: SRAM clock pins (second release 1.1 build, own clock report on the final database)
+.. list-table:: SRAM clock pins (fourth release 1.1 build, own clock report on the final database)
    :header-rows: 1
 
    * - pin
@@ -152,29 +153,29 @@ Each SRAM clock pin has a clock gate of its own. At SS the pins are reached
      - from the ``clk`` mean, ps
      - slew at TT, ps
    * - ``u_table_bank0.u_macro/clk``
-     - 290.2
-     - +4.3
-     - 17.8
+     - 303.8
+     - +8.8
+     - 17.7
    * - ``u_table_bank1.u_macro/clk``
-     - 290.7
-     - +4.8
+     - 300.3
+     - +5.3
      - 19.0
    * - ``u_delay_ram_i.u_macro/rclk``
-     - 289.7
-     - +3.7
-     - 17.9
+     - 297.2
+     - +2.2
+     - 17.8
    * - ``u_delay_ram_i.u_macro/wclk``
-     - 290.3
-     - +4.3
+     - 298.3
+     - +3.3
      - 19.0
    * - ``u_delay_ram_q.u_macro/rclk``
-     - 294.7
-     - +8.8
-     - 21.0
+     - 292.3
+     - -2.6
+     - 19.4
    * - ``u_delay_ram_q.u_macro/wclk``
-     - 294.0
-     - +8.0
-     - 18.2
+     - 283.8
+     - -11.2
+     - 19.1
 
 Balance your tree so that the block's registers are clocked with your own
 registers that talk to its ports. OpenROAD's ``clock_tree_synthesis`` reads
@@ -199,7 +200,7 @@ hold slack equals the one under the project's constraints. The one exception
 is in shift mode, where the reset pins reach ``hreadyout`` and ``hresp``
 under a ``set_max_delay -ignore_clock_latency``. That bound ignores a
 reference pin's arrival but not a number, so those four ports read one
-``hclk`` arrival more slack (94.1 ps at SS on the second release 1.1 build)
+``hclk`` arrival more slack (92.5 ps at SS on the fourth release 1.1 build)
 from the resolved files, on paths with more than 5 ns of slack.
 
 .. list-table:: Functional mode budgets (``constraints/margao_etm_func.sdc``)
@@ -292,23 +293,23 @@ counts, so each SRAM is counted at its Liberty power plus an allowance of
 SRAM at 2 mW or more. The specification allows 3% of drop on each rail for
 the whole path, so the drop in your grid down to these straps adds to the
 block's and must stay within what is left. The worst node over both rails is
-at 0.94%.
+at 0.85%.
 
-.. list-table:: Static drop of the block (second release 1.1 build, commit 80d0655, ``signoff run signoff/margao_etm.toml --record``)
+.. list-table:: Static drop of the block (fourth release 1.1 build, commit b993c8a, ``signoff run signoff/margao_etm.toml --record``)
    :header-rows: 1
 
    * - figure
      - ``VDD``
      - ``VSS``
    * - worst node
-     - 0.88%, at a hold buffer near the east edge
-     - 0.94%, at a hold buffer near the east edge
+     - 0.75%, at a filler cell at the east edge
+     - 0.85%, at an output port buffer at the east edge
    * - worst SRAM node
      - 0.37% (``u_table_bank0``)
      - 0.41% (``u_table_bank0``)
    * - left for your grid
-     - 2.12%
-     - 2.06%
+     - 2.25%
+     - 2.15%
 
 The SRAM figures are read from the run's node voltages, where each SRAM is
 one node. Neither rail has a hot spot in the drop maps (``runs/ir_vdd.png``
@@ -321,7 +322,7 @@ Every flip-flop but those of the three reset synchronizers is on one of eight
 chains. ``scan_mode`` bypasses the reset synchronizers with the reset pins and
 opens every clock gate. ``scan_en`` selects the shift path.
 
-.. list-table:: Chains (second release 1.1 build, commit 80d0655, ``make signoff THREADS=8``, ``scan_chains.txt``)
+.. list-table:: Chains (fourth release 1.1 build, commit b993c8a, ``make signoff THREADS=8``, ``scan_chains.txt``)
    :header-rows: 1
 
    * - chain

@@ -202,3 +202,30 @@ release 1.1 build (commit 80d0655), and ``make own-checks`` ended with exit 0
 ``tests/cases/reset_one_stage.v``. The gate check now also binds a monitor
 to each of the six SRAM clock pins; the margao-etm verification document
 gives its counts and the changed RTL copies that fail it.
+
+Release 1.1, release database
+-----------------------------
+
+``make signoff THREADS=8`` ran every own check beside sign-off on the fourth
+release 1.1 build (commit b993c8a), and ``make own-checks`` ended with exit 0
+(``build/flow/logs/own_checks.log``)::
+
+   xcheck: PASS on the rtl view
+   xcheck: PASS on the netlist view
+   scan: PASS on 6_final.v
+   loop_vt: SLVT 4539 of 50853 standard cells, 8.9%, limit 25%
+   loop_vt: SLVT 0 of 28 cells on the worst loop paths, 0.0%
+   loop_vt: PASS on 6_final.odb
+   size: placed cells by kind: 45424 logic, 363 clock, 3148 hold, 101 scan, 1817 repair and port buffers
+   size: PASS on 6_final.odb
+   latency: PASS on the rtl view
+   latency: PASS on the netlist view
+   gate-check: PASS, 11 runs on rtl/
+
+``check-reset`` passed on the synthesized netlist and, as it must, failed on
+``tests/cases/reset_one_stage.v``. The own clock report on the final database
+(``runs/release_1_1.rst``) put every SRAM clock pin within 11.2 ps of the
+register mean at SS. ``size-check`` counts the six SRAM clock buffers, whose
+names end in ``_buffer`` and not ``_clock_buffer``, as logic cells, and the
+six SRAM feed buffers (``clkbuf_sram_feed_*``) as clock cells; the band and
+utilization it judges count every placed cell and are not affected.

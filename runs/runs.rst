@@ -131,3 +131,36 @@ cell means the stage that gives the figure was not reached.
      - 51,719
      - 6,846
      - ``release_1_1.rst``
+   * - tree trials E0 to E8 (release 1.1, word-mapped netlist)
+     - 71b2042 to b993c8a
+     - tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tree_trials.rst``
+   * - third release 1.1 build (make signoff, clean checkout)
+     - 7a24db2
+     - GDS, sign-off FAIL (setup +7.1 ps, scan_mode slew)
+     - 7.1
+     - 0
+     - 6.8
+     - 
+     - 0
+     - 
+     - 
+     - ``release_1_1.rst``
+   * - fourth release 1.1 build (make signoff, clean checkout)
+     - b993c8a
+     - GDS, sign-off PASS (with the rebuilt views, fa2cc8c)
+     - 12.9
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 50,853
+     - 6,768
+     - ``release_1_1.rst``

@@ -5,18 +5,18 @@ margao_etm,bench_envelope_latency_cycles,32
 margao_etm,bench_samples_per_cycle,1
 margao_etm,bench_steady_end_ns,16464.7
 margao_etm,bench_steady_start_ns,11044.4
-margao_etm,cell_area_um2,6846.08
+margao_etm,cell_area_um2,6767.88
 margao_etm,core_area_um2,13474.3
 margao_etm,die_area_um2,14192.8
 margao_etm,die_aspect_ratio,2
 margao_etm,envelope_latency_spread,0
 margao_etm,excepted_endpoints,3292
 margao_etm,exceptions,18
-margao_etm,hold_slack_ns,0.009199
+margao_etm,hold_slack_ns,0.00644
 margao_etm,max_delays_ns,13.409
 margao_etm,period_ns,0.909
-margao_etm,power_mw,38.6729
-margao_etm,setup_slack_ns,0.010459
-margao_etm,synth_cells,48618
+margao_etm,power_mw,38.1138
+margao_etm,setup_slack_ns,0.012865
+margao_etm,synth_cells,48213
 margao_etm,timed_endpoints,19038
-margao_etm,wire_length_um,183742
+margao_etm,wire_length_um,181632
