@@ -85,32 +85,36 @@ Open items
 Release 1.1
 -----------
 
-Release 1.1 is commit 74a0b67. It gates the SRAM clocks to lower the
-block's power on the workload, and splits the deepest branch of the clock
-tree. Its routed database is the second release 1.1 build, which ``make
-signoff THREADS=8`` built from a clean checkout of commit 80d0655. The commits
-from 80d0655 up to 74a0b67 change only documents, records, the pending list
-and the committed hand-off views, which were rebuilt from that database, so
-no flow input differs between the two. Later commits change only documents
-and records. You rebuild it in the same way as release 1.0, with ``git
-checkout 74a0b67``.
+Release 1.1 is commit fa2cc8c. It gates the SRAM clocks to lower the block's
+power on the workload, and splits the deepest branch of the clock tree. Its
+routed database is the fourth release 1.1 build, which ``make signoff
+THREADS=8`` built from a clean checkout of commit b993c8a. The only commits
+from b993c8a up to fa2cc8c change documents, records, the pending list
+(emptied) and the committed hand-off views, which were rebuilt from that
+database, so no flow input differs between the two. Later commits change
+only documents and records. You rebuild it in the same way as release 1.0,
+with ``git checkout fa2cc8c``; the run takes about two hours with the
+sign-off run and the own checks.
+
+An earlier candidate, commit 74a0b67 (the second release 1.1 build), was not
+signed off: its sign-off stayed open on the clock power (3.92 mW against
+3.79 mW) and on 169 registers unpaired against the RTL, and its
+``--release`` run printed SIGNOFF FAIL (``runs/release_1_1_second.txt``).
 
 Verdict
 ~~~~~~~
 
-On the second release 1.1 build, ``signoff run signoff/margao_etm.toml
---record`` printed SIGNOFF FAIL with 26 checks passed and three failed:
-
-- ``rebuilt``, because the committed hand-off views were still those of
-  release 1.0. They have since been rebuilt from this database and committed.
-- ``goals``, on ``clock_power_mw`` (3.917 mW against the goal of 3.79 mW).
-- ``rtl``, with 169 of 4,506 registers unpaired against the RTL.
-
-The last two are in the pending list. On commit 74a0b67 the rerun on the
-same database printed SIGNOFF OPEN with 27 checks passed and ``rtl`` and
-``goals`` open. ``--release`` cannot pass while any item is pending: on the
-same database it printed SIGNOFF FAIL with 28 checks passed and ``rtl`` and
-``goals`` failed (``runs/release.txt``), so release 1.1 is not signed off.
+On the fourth release 1.1 build, the run started by ``make signoff`` printed
+SIGNOFF FAIL with 27 checks passed: ``rebuilt`` failed on the committed views
+of the second build, and ``goals`` only on the clock power row still in the
+pending list, although the figure met its goal (3.57 mW against 3.79 mW).
+With the views rebuilt and the list emptied (commit fa2cc8c), ``signoff run
+signoff/margao_etm.toml --record`` on the same database printed SIGNOFF PASS
+with 29 checks passed and nothing pending, and ``signoff run
+signoff/margao_etm.toml --release`` printed SIGNOFF PASS with 30 checks
+passed and 4 not applicable: frozen, antenna, levels and faults
+(``runs/release.txt``). The own checks passed on the same database, so
+release 1.1 is signed off.
 
 What changed
 ~~~~~~~~~~~~
@@ -129,9 +133,11 @@ What changed
 - SRAM clock tree. The clock tree stage takes each SRAM gate off the clock
   before the tree is built. Once the tree stands, it places the gate beside
   its pin, where the gate drives the pin through the SRAM clock buffer of
-  release 1.0 (BUFx16f), and moves the gate's feed up the ungated part of the
-  tree until the pin is reached nearest the registers' mean at SS. The target
-  is within 20 ps.
+  release 1.0 (BUFx16f), and feeds the gate through a BUFx12 of its own that
+  stands beside the driver of the chosen net on the ungated part of the
+  tree. The net is chosen, in two passes, among those that bring the pin
+  nearest the registers' mean at SS, and none may make any register arrive
+  more than 5 ps later (``cts_feed_shift``). The target is within 20 ps.
 - Split of the I/Q delay gate. Before the tree is built, the clock tree stage
   splits ``u_dp_gate_iq_delay`` into copies of at most ``cts_clone_size``
   sinks, each at its sinks' centroid, so that the deepest branch becomes
@@ -145,6 +151,20 @@ What changed
   wires the gated branches come out about 20 ps earlier than the placement
   estimate, while the tree builder's chain of delay buffers above the free
   leaves does not.
+- No dummy loads. The tree builder no longer hangs cells that drive nothing
+  on light leaves; in a tree-stage trial they drew 0.47 mW of a 4.11 mW
+  tree.
+- Configuration gates. The feeds of ``u_config.u_apply_gate`` and
+  ``u_config.u_pending_gate`` move up the tree towards the registers' mean
+  (``cts_early_gates``), since their padded branches launched the
+  coefficient paths into the fractional delay filter late, which cost
+  setup slack in the third release build.
+- Scan mode net. The clock tree stage repairs slew and capacitance with the
+  case analysis on ``scan_en`` and ``scan_mode`` lifted, so that the
+  ``scan_mode`` net, which reaches every clock gate, is buffered.
+- Synthesis. The register arrays are mapped word by word
+  (``memory -nowiden``), so that every register keeps its RTL name and
+  sign-off's ``rtl`` check pairs all of them.
 - ECO stage. The stage now swaps every SLVT cell with at least 120 ps of
   setup slack back to LVT to recover leakage, and applies the Vt swaps to the
   routed database in a session of its own (``flow/eco_swap.tcl``). In the
@@ -178,7 +198,7 @@ Figures
    * - ``power_mw``, SRAM allowance included
      - at most 39.5 mW
      - 45.98 mW (no allowance)
-     - 38.67 mW
+     - 38.11 mW
    * - ``macro_power_mw``, SRAM allowance included
      - at most 11.5 mW
      - 18.33 mW (no allowance)
@@ -186,83 +206,82 @@ Figures
    * - ``clock_power_mw``
      - at most 3.79 mW
      - 3.79 mW
-     - 3.92 mW, not met (pending)
+     - 3.57 mW
    * - ``leakage_power_mw``
      - at most 0.654 mW
      - 0.654 mW
-     - 0.620 mW
+     - 0.616 mW
    * - power, Liberty only (without the SRAM allowance)
-     - 
+     -
      - 45.98 mW
-     - 34.07 mW
+     - 33.51 mW
    * - register clock insertion at SS
-     - at most 307 ps, and 285.9 ps from release 1.1 on
+     - at most 307 ps; 285.9 ps target from release 1.1 on
      - 307 ps
-     - 285.9 ps
+     - 295.0 ps (target missed by 9.1 ps)
    * - clock skew at SS
      - at most 56 ps
      - 56 ps
-     - 42.4 ps
+     - 51.9 ps
    * - split of ``u_dp_gate_iq_delay`` (``cts_clone_size``, copies)
-     - 
+     -
      - not split
      - 250 sinks, 7 copies
+   * - SRAM clock pins from the registers' mean at SS
+     - within 20 ps
+     - not gated
+     - -11.2 to +8.8 ps
    * - SRAM clock pin slew at TT
      - at most 60 ps
      - not reported
-     - 17.8 to 21.0 ps
+     - 17.7 to 19.4 ps
    * - setup slack at SS
      - at least +10 ps
      - +12.4 ps
-     - +10.5 ps
+     - +12.9 ps
    * - hold slack at FF
      - at least 0
      - +6.6 ps
-     - +9.2 ps
+     - +6.4 ps
    * - SLVT share
      - at most 15.2%
      - 15.2%
-     - 9.2%
+     - 8.9%
    * - placed cells
      - about 50,000
      - 51,830
-     - 51,719
+     - 50,853
    * - worst static drop, VDD and VSS
      - at most 3% each
      - 0.82%, 0.80%
-     - 0.88%, 0.94%
+     - 0.75%, 0.85%
+   * - registers paired with the RTL (``rtl``)
+     - all
+     - all
+     - all
    * - DRC seeds
      - none beyond the stock rules
      - 0
      - 0 on each of five further draws (seeds 1 to 5)
 
 The release 1.0 column is from the third routed database, and the release
-1.1 column from the second release 1.1 build (commit 80d0655, ``make signoff
+1.1 column from the fourth release 1.1 build (commit b993c8a, ``make signoff
 THREADS=8``): its sign-off run, its own clock report on the final database
-for the SRAM pin slew, and its own checks for the SLVT share and the placed
-cells. On that build the worst static drop over both rails is 0.94%, and the
-register insertion at SS is sign-off's ``clock_latency_ns`` (0.2859). The
-power figures rest on the SRAMs' typical-only views and are estimates. In
-silicon the saving also depends on what an SRAM draws on a clock edge with no
-access, which those views do not model.
+for the register insertion and the SRAM pins, its drop maps for each rail,
+and its own checks for the SLVT share and the placed cells. Sign-off's
+``clock_latency_ns`` on that build is 0.2950. The power figures rest on the
+SRAMs' typical-only views and are estimates. In silicon the saving also
+depends on what an SRAM draws on a clock edge with no access, which those
+views do not model.
 
 Open items
 ~~~~~~~~~~
 
-- Clock power, pending. ``clock_power_mw`` is 3.92 mW against the goal of
-  3.79 mW. The extra power is drawn by the seven copies of the I/Q delay gate
-  and their sub-trees, which took the skew to 42.4 ps. Five copies drew
-  3.73 mW in the first release build but gave 63.7 ps of skew.
-- RTL pairing, pending. 169 of 4,506 registers are unpaired or unproved
-  against the RTL. Synthesis stores the arrays ``u_halfband.tap_q`` and
-  ``u_config.coef_pending_q`` as 64-bit words, so a netlist register such as
-  ``tap_q[j][16m+b]`` holds RTL ``tap_q[4j+m][b]`` under another register's
-  name, and the registers that read them fail to pair. No counterexample was
-  found, and the equivalence of the synthesized and final netlists and the
-  gate-level simulation pass. The planned fix keeps the arrays' names in
-  synthesis.
-- ``signoff run signoff/margao_etm.toml --release`` cannot pass while these
-  two items are pending.
+- The register insertion at SS, 295.0 ps, meets the 307 ps goal but not the
+  285.9 ps that the second release 1.1 build reached and that was set as the
+  target from release 1.1 on. The word-wise netlist's tree stage started
+  7 ps later with the same split, and the tree has 24 delay buffers against
+  19.
 - The SRAMs have typical-only views, so every figure that rests on them
   (their paths, power and drop) is an estimate.
 - The same two mutants in the whole design and two in the control logic

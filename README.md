@@ -18,48 +18,51 @@ nothing pending; `--release` on the same database printed SIGNOFF PASS too
 ([record](runs/third_signoff.rst), [release run](runs/release_1_0.txt)).
 
 Release 1.1 gates the SRAM clocks to lower the power on the workload and
-splits the deepest branch of the clock tree. It is built from commit 80d0655
-(`make signoff THREADS=8`, the second release 1.1 build), and its sign-off is
-**open** with two pending items, the clock power and the register pairing
-against the RTL (`signoff/pending`). Every other check and goal passes on that
-database. `--release` cannot pass until both items are closed, and printed
-SIGNOFF FAIL on `rtl` and `goals` ([release run](runs/release.txt),
-[record](runs/release_1_1.rst), [release notes](doc/release.rst)).
+splits the deepest branch of the clock tree. It is **signed off** at commit
+fa2cc8c: `make signoff THREADS=8` from a clean checkout of commit b993c8a (the
+fourth release 1.1 build) built its database, and once its hand-off views
+were committed and the pending list emptied (fa2cc8c, no flow input
+changed), `signoff run signoff/margao_etm.toml --record` printed SIGNOFF PASS
+on that database and `--release` printed SIGNOFF PASS too
+([record](runs/release_1_1.rst), [release run](runs/release.txt),
+[release notes](doc/release.rst)). Later commits change only records and
+documents.
 
 ## Targets
 
-Layout figures are from the sign-off run on the second release 1.1 build
-(commit 80d0655, `make signoff THREADS=8`, [record](runs/release_1_1.rst)),
-and its own checks; bench figures hold for every commit since c9be8e8. Power
-is on the workload at TT, with an allowance of 1.9 mW for each table bank and
-0.4 mW for each delay RAM added to the SRAMs' Liberty power.
+Layout figures are from the sign-off run on the fourth release 1.1 build
+(commit b993c8a, `make signoff THREADS=8`, [record](runs/release_1_1.rst)),
+its own checks and its own clock report; bench figures hold for every commit
+since c9be8e8. Power is on the workload at TT, with an allowance of 1.9 mW
+for each table bank and 0.4 mW for each delay RAM added to the SRAMs'
+Liberty power.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, at least +10 ps of setup slack | setup slack +10.5 ps over the 27 ps uncertainty (TT +244.1, FF +341.0) | sign-off `slack`, `goals` |
-| hold at FF (and TT, SS) | met | +9.2 ps at FF over the 8 ps uncertainty; +18.7 ps at TT, +29.0 ps at SS | sign-off `slack`, `goals` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 909 ps, at least +10 ps of setup slack | setup slack +12.9 ps over the 27 ps uncertainty (TT +235.6, FF +329.9) | sign-off `slack`, `goals` |
+| hold at FF (and TT, SS) | met | +6.4 ps at FF over the 8 ps uncertainty; +26.5 ps at TT, +43.0 ps at SS | sign-off `slack`, `goals` |
 | envelope latency | at most 36, equal after every reset | 32 in every run and segment, and after three kinds of reset at D = 0, 1, 255, 511 on the RTL and the final netlist | sign-off `bench`, `make latency-check` ([record](runs/latency_alignment.rst)) |
 | throughput | 1 sample and 2 codes a cycle | 1.000 and 2.000 | bench `test=workload` |
 | I/Q delay | L + D exactly | exact at D = 0, 1, 3, 4, 255, 511 and across live changes | bench `test=align`, `test=delay_change`, `make latency-check` |
 | bit-exact codes and I/Q | against the model | 11 of 11 runs pass on RTL and both netlists | sign-off `bench`, `gatesim` |
-| size | about 50,000 placed cells | 51,719 placed: 45,763 logic, 503 clock, 3,263 hold, 99 scan, 2,091 repair and port buffers; utilization 60.6% | sign-off `placement`, `make size-check` |
+| size | about 50,000 placed cells | 50,853 placed: 45,424 logic (the six SRAM clock buffers among them), 363 clock, 3,148 hold, 101 scan, 1,817 repair and port buffers; utilization 60.0% | sign-off `placement`, `make size-check` |
 | outline | 2:1 from 54% utilization | die 168.48 x 84.24 um (14,193 um2, aspect 2.00), core 164.16 x 82.08 um at 54.4% | sign-off `goals`, `make check-floorplan` |
-| SLVT share | at most 25% of cells, 15.2% for release 1.1 | 9.2% (4,741 of 51,719) | `make loop-vt-check` ([report](runs/loop_report.rst)) |
-| modulator loop slack | reported | +127.4 ps at SS; DWA pointer +294.7 ps | `make loop-vt-check` |
+| SLVT share | at most 25% of cells, 15.2% for release 1.1 | 8.9% (4,539 of 50,853) | `make loop-vt-check` ([report](runs/loop_report.rst)) |
+| modulator loop slack | reported | +141.5 ps at SS; DWA pointer +321.2 ps | `make loop-vt-check` |
 | signals on M1 to M7 | | M2 to M7 used, none above | sign-off `routing` |
-| static IR drop | at most 3% per rail, SRAMs at 2 mW or more | 0.88% VDD, 0.94% VSS ([map](runs/ir_vdd.png)) | sign-off `ir` |
-| clock slew at TT | at most 60 ps | 40.8 ps | sign-off `clocks` |
-| clock tree | at most 307 ps insertion (285.9 ps, reached here, is the target from release 1.1 on) and 56 ps skew at SS | insertion 285.9 ps at SS, skew 42.4 ps; port registers within 15.5 ps of the mean | sign-off `clocks`, `goals`, `flow/clock_report.tcl` |
-| SRAM clock pins | within 20 ps of the registers' mean at SS | +3.7 to +8.8 ps at SS; slew 17.8 to 21.0 ps at TT | `flow/clock_report.tcl` |
+| static IR drop | at most 3% per rail, SRAMs at 2 mW or more | 0.75% VDD, 0.85% VSS ([map](runs/ir_vdd.png)) | sign-off `ir`, `make ir-map` |
+| clock slew at TT | at most 60 ps | 40.6 ps | sign-off `clocks` |
+| clock tree | at most 307 ps insertion and 56 ps skew at SS; 285.9 ps insertion, reached by the second release 1.1 build, is the target from release 1.1 on | insertion 295.0 ps at SS, **9.1 ps over the 285.9 ps target**; skew 51.9 ps; port registers within 24.1 ps of the mean | sign-off `clocks`, `goals`, `flow/clock_report.tcl` |
+| SRAM clock pins | within 20 ps of the registers' mean at SS | -11.2 to +8.8 ps at SS; slew 17.7 to 19.4 ps at TT | `flow/clock_report.tcl` |
 | slew, capacitance | Liberty and SDC limits | none over in either mode | sign-off `electrical` |
-| power | at most 39.5 mW | 38.67 mW, 11.09 mW of it in the SRAMs including the 4.6 mW allowance; 34.07 mW on Liberty power alone | sign-off `power`, `goals` |
+| power | at most 39.5 mW | 38.11 mW, 11.09 mW of it in the SRAMs including the 4.6 mW allowance; 33.51 mW on Liberty power alone | sign-off `power`, `goals` |
 | SRAM power | at most 11.5 mW | 11.09 mW | sign-off `power`, `goals` |
-| clock power | at most 3.79 mW | 3.92 mW, **not met** (pending) | sign-off `goals` |
-| leakage | at most 0.654 mW | 0.620 mW | sign-off `goals` |
+| clock power | at most 3.79 mW | 3.57 mW | sign-off `goals` |
+| leakage | at most 0.654 mW | 0.616 mW | sign-off `goals` |
 | coverage | 90% lines and branches | 100% lines, 99.1% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants` |
-| register pairing with the RTL | every register paired or proved | 169 of 4,506 unpaired (pending) | sign-off `rtl` |
-| DRC, LVS | clean | DRC 0 on the default draw; LVS clean | sign-off `drc`, `lvs` |
+| register pairing with the RTL | every register paired or proved | all paired | sign-off `rtl` |
+| DRC, LVS | clean | DRC 0 on the default draw and on five further seeds; LVS clean | sign-off `drc`, `lvs` |
 | hand-off views | equal to a rebuild | LEF, Liberty at SS/TT/FF, SDC of both modes at each corner, rebuilt from this database | sign-off `rebuilt` |
 
 Figures that rest on the SRAMs' typical-only views (their paths, power and IR
@@ -93,7 +96,7 @@ targets (`make check-floorplan`), checks the reset retiming
 (`make check-reset`) and runs `signoff run --early` on the placed database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views (about an hour and a half on 8 threads), then runs the complete
+hand-off views (about two hours on 8 threads, an hour and a half of it to the GDS), then runs the complete
 sign-off with `--record` and, beside it, the own checks: `check-reset`,
 `xcheck-rtl` and `xcheck-netlist` (four-state reset simulation in Icarus),
 `scan-check` (a pattern flushed through all eight chains of the final
@@ -143,24 +146,20 @@ its closing runs, the fourth for release 1.1); model and vectors; RTL at
 `FD_TAPS` = 4 with the configuration and SRAM clock gates; testbench covering
 the review findings; constraints for both modes; flow to GDS with scan chains
 ordered by clock leaf, a clock tree with the I/Q delay gate split into seven
-copies, routing and an ECO stage with leakage recovery; power grid with its
-own straps over each SRAM; release 1.0 signed off; hand-off views
-rebuilt from the release 1.1 database, and integration notes
-(`doc/release.rst`).
-The clock insertion delay at SS went from 307 ps in release 1.0 to 285.9 ps
-with the split gate, and no lower target was set for it.
+copies, no dummy loads and the SRAM gates fed through buffers of their own,
+routing and an ECO stage with leakage recovery; power grid with its own
+straps over each SRAM; release 1.0 and release 1.1 signed off, with every
+release 1.1 goal met and nothing pending; hand-off views rebuilt from the
+release 1.1 database, and integration notes (`doc/release.rst`).
 
 Open:
-- Clock power of release 1.1, pending: 3.92 mW against the 3.79 mW goal,
-  drawn by the seven copies of the I/Q delay gate and their sub-trees. Five
-  copies drew 3.73 mW but gave 63.7 ps of skew.
-- Register pairing with the RTL, pending: 169 of 4,506 registers, because
-  synthesis stores `u_halfband.tap_q` and `u_config.coef_pending_q` as 64-bit
-  words and the registers fall under other names. No counterexample;
-  equivalence from synthesis to the final netlist and gate-level simulation
-  pass. Keeping the arrays' names in synthesis is the planned fix.
-- `signoff run signoff/margao_etm.toml --release` cannot pass while these two
-  items are pending.
+- The register insertion at SS is 295.0 ps, within the 307 ps goal but
+  9.1 ps over the 285.9 ps that the second release 1.1 build reached and
+  that was set as the target from release 1.1 on. The netlist with each
+  array word under its own name started the tree stage 7 ps later with the
+  same split, and the tree has 24 delay buffers against 19.
 - Two mutants survive in the whole design (a CORDIC bit and a halfband bit
   that no input can reach) and two in the control logic, the same as in
   release 1.0; reasons in `doc/verification.rst`.
+- Figures that rest on the SRAMs' typical-only views (their paths, power and
+  IR drop) are estimates.
