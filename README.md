@@ -96,7 +96,7 @@ targets (`make check-floorplan`), checks the reset retiming
 (`make check-reset`) and runs `signoff run --early` on the placed database.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views (about two hours on 8 threads, an hour and a half of it to the GDS), then runs the complete
+hand-off views (about an hour and a half on 8 threads), then runs the complete
 sign-off with `--record` and, beside it, the own checks: `check-reset`,
 `xcheck-rtl` and `xcheck-netlist` (four-state reset simulation in Icarus),
 `scan-check` (a pattern flushed through all eight chains of the final
@@ -105,7 +105,8 @@ written to `runs/loop_report.rst`), `size-check` (placed cells by kind and
 utilization), `latency-check` (envelope latency and I/Q alignment on the RTL
 and the final netlist, written to `runs/latency_alignment.rst`) and
 `gate-check` (the configuration and SRAM clock gates, with monitors bound
-into the bench). Their log is `build/flow/logs/own_checks.log`. Stage targets:
+into the bench). The own checks' log is `build/flow/logs/own_checks.log`, and
+the whole target takes about two hours. Stage targets:
 `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`,
 `final`, `gds`. `make ir-map` draws sign-off's drop maps. `FD_TAPS` and
 `THREADS` (default 8) are make variables; the figures here were made at 8
