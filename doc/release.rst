@@ -281,7 +281,8 @@ Open items
   285.9 ps that the second release 1.1 build reached and that was set as the
   target from release 1.1 on. The word-wise netlist's tree stage started
   7 ps later with the same split, and the tree has 24 delay buffers against
-  19.
+  19. With the dummy loads back, the tree-stage mean moves by 0.1 ps
+  (``runs/tree_trials.rst``, trial E9), so leaving them out did not cost it.
 - The SRAMs have typical-only views, so every figure that rests on them
   (their paths, power and drop) is an estimate.
 - The same two mutants in the whole design and two in the control logic

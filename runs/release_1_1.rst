@@ -411,7 +411,8 @@ but 9.1 ps above the 285.9 ps that the second build reached and that was set
 as the target from release 1.1 on. That target is missed: the word-wise
 netlist's tree stage started at a mean of 316.4 ps, against 309.0 ps for
 trial C2 on the earlier netlist with the same split, and this tree has 24
-delay buffers against 19.
+delay buffers against 19. With the dummy loads back (trial E9), the
+tree-stage mean moved by 0.1 ps, so leaving them out did not cost it.
 
 Figures
 ~~~~~~~

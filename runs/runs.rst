@@ -131,7 +131,7 @@ cell means the stage that gives the figure was not reached.
      - 51,719
      - 6,846
      - ``release_1_1.rst``
-   * - tree trials E0 to E8 (release 1.1, word-mapped netlist)
+   * - tree trials E0 to E9 (release 1.1, word-mapped netlist)
      - 71b2042 to b993c8a
      - tree
      - 

@@ -253,6 +253,14 @@ flow's comments and commit messages when each trial ended.
        gate's registers came from 357.0 to 327.9 ps, 8.7 ps after the mean,
        and the pending gate's from 344.8 to 321.7 ps
      - yes, in the fourth release build
+   * - E9
+     - E8 with the dummy loads back, from the scan database of the fourth
+       release build
+     - register mean 316.5 ps, skew 46.5 ps, 24 delay buffers and 161
+       dummy loads, port registers within +26.4 ps, SRAM pins -5.7 to
+       +8.0 ps; clock network 4.17 mW at TT; setup +10.1 ps and hold
+       +9.0 ps after repair
+     - no (a check of the insertion's cause)
 
 E8 is the own clock report on the tree-stage database of the fourth release
 build (``env CLOCK_STAGE=4_2_cts THREADS=4 openroad -no_init -exit
@@ -272,3 +280,14 @@ flow/clock_report.tcl``, commit b993c8a)::
    u_table_bank0.u_macro/clk at ss: arrival 324.6 ps, +8.2 ps from the clk registers' mean; slew at tt 19.8 ps
    u_table_bank1.u_macro/clk at ss: arrival 313.8 ps, -2.7 ps from the clk registers' mean; slew at tt 19.8 ps
    clock network power at tt, default activity: 3.701 mW (internal 1.699, switching 2.001, leakage 0.0012)
+
+E9 answers why the release database's register insertion at SS (295.0 ps in
+sign-off) sits above the 285.9 ps of the second release build. With the
+dummy loads back, the mean at the tree stage is the same as E8's within
+0.1 ps, and the tree again has 24 delay buffers, while the clock network
+estimate rises by 0.47 mW. Leaving the dummy loads out therefore cost no
+insertion; the rise came with the word-mapped netlist, whose tree stage
+starts at 316.4 ps against 309.0 ps for trial C2 with the same split. E9 ran
+``flow/cts.tcl`` of commit b993c8a without ``-dont_use_dummy_load`` on a copy
+of the fourth build's ``4_1_scan.odb``, with ``THREADS=8``, and the clock
+report on its tree-stage database.

@@ -158,7 +158,9 @@ Open:
   9.1 ps over the 285.9 ps that the second release 1.1 build reached and
   that was set as the target from release 1.1 on. The netlist with each
   array word under its own name started the tree stage 7 ps later with the
-  same split, and the tree has 24 delay buffers against 19.
+  same split, and the tree has 24 delay buffers against 19. Putting the
+  dummy loads back changes the tree-stage mean by 0.1 ps (trial E9 in
+  `runs/tree_trials.rst`), so the clock power saving did not cost it.
 - Two mutants survive in the whole design (a CORDIC bit and a halfband bit
   that no input can reach) and two in the control logic, the same as in
   release 1.0; reasons in `doc/verification.rst`.
