@@ -202,7 +202,7 @@ flow's comments and commit messages when each trial ended.
      - result
      - kept
    * - E0
-     - the tree of the second release build
+     - the tree-stage flow of the second release build, on this netlist
      - clock network 4.11 mW at TT, of which the tree builder's dummy loads
        drew 0.47 mW
      - reference
