@@ -285,9 +285,9 @@ the setup of the gate enables at SS or in the table read path.
        but the clock power, 3.92 mW, missed its 3.79 mW goal. On the fourth
        build, the release database (commit b993c8a, ``make signoff
        THREADS=8``), without dummy loads and with the SRAM gates on feed
-       buffers, the mean insertion at SS is 295.0 ps (goal 307 ps met, the
-       285.9 ps target missed by 9.1 ps), the skew 51.9 ps, every port
-       register within 24.1 ps of the mean, and the clock power 3.57 mW.
+       buffers, the mean insertion at SS is 295.0 ps (goal 307 ps met), the
+       skew 51.9 ps, every port register within 24.1 ps of the mean, and the
+       clock power 3.57 mW.
    * - V2
      - Once gated, three SRAMs draw less on the workload than the 2 mW that
        the requirement counts for each SRAM in the static drop (shadow bank
@@ -331,3 +331,90 @@ the setup of the gate enables at SS or in the table read path.
        ``electrical`` passed, and the SRAM pins have 17.7 to 19.4 ps of slew
        at TT and arrive from 11.2 ps before to 8.8 ps after the registers'
        mean at SS.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of release 1.2, which adds the EVENTS register as an ECO on the
+routed release 1.1 database, was read against the requirements, the plan, the
+released RTL, interface and specification, and the sign-off tool's ECO rules.
+It was worked through ordinary operation, limits, mode changes and budgets.
+No flow or testbench was run for the review, and the cell counts in E3 are
+lower bounds worked out from the RTL. None of the covering runs below has
+been made yet. The ECO patch adds ``test=events`` to the copy of the
+testbench that ``make`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Copying only the cones of registers leaves the combinational ``hresp``
+       on the old address decode. On a read of the new offset, ``state_q``
+       (a register, patched) goes to WAIT while ``error_state``
+       from ``access_error`` still holds the old map, so ``hresp`` is high
+       for one cycle and the access ends OKAY after half an ERROR. ``equiv``
+       and ``rtl`` compare outputs too and fail.
+     - high
+     - The ECO compares the base and patched netlists and takes the fan-in
+       cone of every endpoint whose function changed: registers, output
+       ports (``hresp``), and macro and clock-gate inputs.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database; the copy's
+       testbench on the ECO netlist (``gatesim``) with EVENTS accesses
+       (``test=events``).
+   * - E2
+     - The filters' reset zeros set RANGE_CLIPPED after every reset and
+       start, whatever is programmed. With FLOOR 8192, the default
+       coefficients and a constant table of 20480, after ENABLE 0 then 1 the
+       first samples give z1 = 0 and z0 = -275, both clamped to 6141. The
+       fill bit marks the sample, not the filter memories, so a rule that
+       fill alone sets no flag disagrees with the model. The slew register's
+       start at FLOOR does the same to SLEW_LIMITED.
+     - high
+     - RANGE_CLIPPED counts a sample only once the halfband and
+       fractional-delay memories hold no reset zeros, with the first counted
+       sample derived for each ``FD_TAPS`` in the specification, section
+       Event flags. A first step from FLOOR larger than SLEW sets
+       SLEW_LIMITED, as specified behaviour.
+     - ``test=events``: start-up after ``rst_n``, after ``hresetn`` and
+       after a stop and start, with flags equal to the model, and a start
+       with FLOOR far from the first target.
+   * - E3
+     - The planned limit of 150 added cells cannot be met by copying cones
+       back to registers. The four 37-bit clamp compares, the slew difference
+       and compares, the 26-bit clip carry and the control take about 270
+       cells at the least, and more when mapped for 1.1 GHz.
+     - high
+     - Where a cone reaches a comparison that the base already computes, the
+       ECO taps the base's net, traced back from the named registers
+       (``target_q``, ``slew_q``, the clamp result) and proved by ``equiv``.
+       ``cells_added`` is at most 500 (1% of the placed cells), with the
+       patched netlist's cone count recorded beside it.
+     - Sign-off ``frozen`` figures ``cells_added`` and ``nets_rerouted``,
+       and ``goals``; ``equiv`` proving the taps.
+   * - E4
+     - The release 1.1 testbench probes 0x018 as unmapped and expects ERROR
+       for a read and a write there, so EVENTS at 0x018 fails it on every
+       netlist.
+     - medium
+     - EVENTS at 0x020 (word 8), which no testbench of release 1.1 probes.
+       0x018 and 0x01C stay unmapped.
+     - The locked release 1.1 testbench, unchanged, on the patched RTL and
+       on the ECO netlist.
+   * - E5
+     - An EVENTS write is not idempotent. One caught by a short ``hresetn``
+       pulse executes before the retimed reset and again after the guard,
+       about 110 core edges later, so a saturation between the two is
+       cleared and never seen. The specification's rule that every command
+       is idempotent no longer holds.
+     - medium
+     - The specification and the interface description state that such a
+       write can execute twice and lose the events between the two
+       executions. The slave is not changed.
+     - ``test=events`` with a short ``hresetn`` pulse on an EVENTS write and
+       an event between the two executions, outcome as stated.

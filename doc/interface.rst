@@ -111,6 +111,10 @@ depends on the gates. The SRAM gates take the ungated ``clk``, so the table
 window works with the datapath stopped (ENABLE 0). ``scan_mode`` opens every
 gate, the SRAM gates included, so hold it low in functional use.
 
+Release 1.2 adds the EVENTS register and changes nothing else on this page.
+Its flags also take the ungated ``clk``, so EVENTS can be read and cleared
+with the datapath stopped.
+
 The block's clock and SRAM power of release 1.1 are given in the margao-etm
 release notes, section Release 1.1, and the clock insertion delay to use at
 the top level in the margao-etm integration guide, section Clocks.
@@ -124,6 +128,10 @@ window, COMMIT it, program the other bank (now the shadow), and apply FLOOR,
 SLEW, DELAY and the fractional-delay coefficients with the next COMMIT. From
 then on each sample on ``tx_*`` gives two codes on ``sm_enable`` 32 cycles
 later and reappears on ``dac_*`` 32 + DELAY cycles later.
+
+From release 1.2 you can read EVENTS to see whether the programmed values
+drive the datapath into its limits, and write back the bits read as 1 to
+clear them.
 
 Registers
 ---------
@@ -175,6 +183,11 @@ writes.
      - 
      - bit 0: active bank. bit 1: the datapath runs (ENABLE as applied).
        bits 11:8: ``FD_TAPS``.
+   * - 0x020
+     - EVENTS
+     - RW1C
+     - 0
+     - bits 2:0, sticky event flags (below). From release 1.2 on.
    * - 0x040 + 4t
      - FD_COEF[t]
      - RW
@@ -191,6 +204,42 @@ A read of a pending register returns the pending value, which the next COMMIT
 applies. The applied values cannot be read back; they equal the pending ones
 after each COMMIT. The TABLE window always addresses the shadow bank.
 
+Event flags
+~~~~~~~~~~~
+
+EVENTS is present from release 1.2 on. Release 1.1 does not map 0x020 and
+answers every access there with ERROR. In both releases 0x018 and 0x01C are
+unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when, on a sample that counts
+   * - 0
+     - SATURATED
+     - the shaper's clip (step 3, ``t = clamp(..., 0, 65535)``) changed the
+       interpolated value, at either bound
+   * - 1
+     - SLEW_LIMITED
+     - the slew limit (step 5) changed the step, in either direction
+   * - 2
+     - RANGE_CLIPPED
+     - the fractional-delay clamp to 6141..57347 changed x0 or x1
+
+The specification, section Event flags, gives the edge at which each event
+sets its flag and which samples count. Every sample counts for SATURATED and
+SLEW_LIMITED, samples with ``tx_valid`` low included, and so does the first
+sample after each reset and start, whose step starts from FLOOR.
+RANGE_CLIPPED ignores the first samples after each reset and start (12 at
+``FD_TAPS`` = 4), whose clamp comes from the filters' reset zeros.
+
+A flag stays set until it is cleared. A write clears each flag written as 1
+at the core edge at which the command executes, and leaves the flags written
+as 0. A read returns the flags as they stand before the core edge at which it
+executes. Of the two resets only ``rst_n`` clears the flags (see Resets).
+
 Responses
 ~~~~~~~~~
 
@@ -198,7 +247,8 @@ An access is answered with ERROR (two cycles: ``hreadyout`` low with ``hresp``
 high, then both high) when:
 
 - ``hsize`` is not 2, or ``haddr[1:0]`` is not zero;
-- the offset is not in the table above (FD_COEF beyond ``FD_TAPS`` included);
+- the offset is not in the table above (FD_COEF beyond ``FD_TAPS`` included,
+  and EVENTS in release 1.1);
 - it writes STATUS;
 - the core is in reset, or enters reset while the access waits.
 
@@ -245,22 +295,24 @@ Resets
      - core (``clk``)
      - AHB side (``hclk``)
    * - ``rst_n`` alone
-     - Datapath, registers and bank select return to their reset values; the
-       table contents are kept. Outputs go to the safe code within 4 ``clk``
-       edges of the fall and stay there until the first sample after reset
-       arrives.
+     - Datapath, registers, EVENTS flags and bank select return to their
+       reset values; the table contents are kept. Outputs go to the safe
+       code within 4 ``clk`` edges of the fall and stay there until the
+       first sample after reset arrives.
      - Accesses that need the core get ERROR from 4 ``hclk`` edges after the
        fall until 4 ``hclk`` edges after ``rst_n`` rises. An access waiting for
        the core when ``rst_n`` falls gets ERROR.
    * - ``hresetn`` alone
-     - Keeps running and keeps its registers. A command in flight completes.
+     - Keeps running and keeps its registers and EVENTS flags. A command in
+       flight completes.
      - The slave returns to idle; ``hreadyout`` is high while ``hresetn`` is
        low (except in the edge of the fall, if an address phase ended at the
        edge before it). No command is sent until the acknowledge has been low for 40
        ``hclk`` cycles after the slave's release; an access in that time takes
        wait states.
    * - ENABLE written 0
-     - Datapath held in reset, then its clock stopped; outputs safe.
+     - Datapath held in reset, then its clock stopped; outputs safe. The
+       EVENTS flags are kept, and none is set until the datapath runs again.
      - Normal.
 
 Where requests meet
@@ -297,12 +349,25 @@ Where requests meet
      - The command completes in the core; the bus sees no response. The first
        access after the slave's release is executed only after the guard, and
        its response is its own.
+   * - an EVENTS write and a short ``hresetn`` pulse
+     - Where the master restarts before the slave's retimed reset has acted,
+       the write can execute twice, before the retimed reset and again after
+       the guard, about 110 core edges later. An event between the two
+       executions sets its flag, and the second execution clears it again,
+       so that event is lost. Every other command ends in the same state
+       however often it executes.
+   * - an EVENTS write and an event at the same core edge
+     - The event wins: its flag is set after that edge, whether or not the
+       write cleared it.
+   * - an EVENTS read and an event at the same core edge
+     - The read returns the flag as it was before that edge; the next read
+       returns the event.
    * - access in the first cycle after ``rst_n`` ends
      - Gets ERROR until the slave sees the core out of reset (4 ``hclk`` edges
        after the rise), then executes normally.
    * - access in the first cycle after ``hresetn`` ends
      - Its address phase is kept, ``hreadyout`` stays low, and it executes
        once the slave is released and the guard has passed.
-   * - ENABLE and table access
-     - Independent: the table can be written and read with the datapath
-       stopped.
+   * - ENABLE and table or EVENTS access
+     - Independent: the table can be written and read, and EVENTS read and
+       cleared, with the datapath stopped.

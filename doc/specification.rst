@@ -429,6 +429,106 @@ synchronous logic uses it, so both edges of the reset are synchronous to that
 logic. With ``rst_n`` rising clear of a clock edge, core edge 0 is the fifth
 rising edge of ``clk`` after the rise.
 
+Event flags
+-----------
+
+From release 1.2 the configuration unit holds three sticky flags that tell
+software whether its table, FLOOR, SLEW and coefficients drive the datapath
+into its limits. You read and clear them in the EVENTS register, which the
+interface description gives with its access rules. Release 1.1 has no flags.
+The flags only observe the datapath, so the codes, the I/Q stream and the
+latency are those of release 1.1.
+
+.. list-table:: Events
+   :header-rows: 1
+
+   * - flag
+     - event on sample n
+     - flag set at datapath edge
+     - samples that count
+   * - SATURATED
+     - The clip of shaper step 3 changed the interpolated value, at 0 or at
+       65535.
+     - n + 15 (target register)
+     - every sample
+   * - SLEW_LIMITED
+     - The slew limit of shaper step 5 changed the step, in either direction
+       (\|t - y[n-1]\| > SLEW).
+     - n + 16 (slew register)
+     - every sample
+   * - RANGE_CLIPPED
+     - The fractional-delay clamp to 6141..57347 changed x0[n] or x1[n].
+     - n + 26 (x0, x1 register)
+     - n >= 11 + floor((FD_TAPS - 1) / 2)
+
+Sample n is the one captured by the input register at datapath edge n, so the
+flag edges follow from the pipeline table. A sample with ``tx_valid`` low is
+a zero of the stream and counts like any other. SATURATED reports the clip
+itself, so a value clipped at 0 sets it even where FLOOR then lifts the
+target. Because the slew register starts at FLOOR, the first sample after a
+reset or a start sets SLEW_LIMITED when its target lies more than SLEW away
+from FLOOR. This is intended, since the limiter did act on that sample.
+
+The flags are three flip-flops on the ungated ``clk``, beside the frame
+counter, so a write to EVENTS also executes with the datapath stopped. Of the
+two resets only the core reset clears them. The datapath reset clears every
+fill bit and the edge count below, so a stopped datapath sets no flag.
+
+Start of RANGE_CLIPPED
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset zeros of the halfband tap line drive x below 6141 for the first
+samples whatever is programmed. For example, with FLOOR 8192, the default
+coefficients and a table that gives 20480 everywhere, the first sample after
+ENABLE is written 0 and then 1 gives z1 = 0 and z0 = -275, both clamped to
+6141, and the first five samples are clamped in both phases. RANGE_CLIPPED
+therefore counts a sample only when its sums read no value formed from a
+reset zero.
+
+The earlier phase z0[k] reads y[k-11] to y[k], so it is free of reset zeros
+from k = 11, and the later phase z1[k] = y[k-5] from k = 5. The sums of
+sample n read u[2n+1-FD_TAPS] to u[2n+1]. Their oldest z0 is
+z0[n - floor((FD_TAPS - 1) / 2)] and their oldest z1 is
+z1[n - floor(FD_TAPS / 2)], and the z0 term is the one that decides. The first
+sample that counts is n0 = 11 + floor((FD_TAPS - 1) / 2).
+
+.. list-table:: First sample that sets RANGE_CLIPPED
+   :header-rows: 1
+
+   * - ``FD_TAPS``
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - first sample n0
+     - 11
+     - 12
+     - 12
+     - 13
+     - 13
+   * - first datapath edge, n0 + 26
+     - 37
+     - 38
+     - 38
+     - 39
+     - 39
+
+In edges from the datapath's reset release, the first sum without reset zeros
+is loaded after 1 edge for the input register, 11 for the CORDIC, 6 for the
+shaper, 12 to fill the tap line (sample 11 at the first tap, sample 0 at the
+last), 3 to z0, 1 to load the history, floor((FD_TAPS - 1) / 2) to move z0[11]
+to the oldest z0 word that the sums read, and 3 for the partial products, the
+products and the sums. That is 37 + floor((FD_TAPS - 1) / 2) edges, 38 at
+``FD_TAPS`` = 4. The configuration unit counts the edges from the datapath's
+reset release, stops at that number, and admits RANGE_CLIPPED from the next
+edge, which registers the clamp of that sum. Note that at even ``FD_TAPS``
+the oldest history word holds a z1, which is free of reset zeros six samples
+before z0, so the count grows with the oldest z0 word,
+floor((FD_TAPS - 1) / 2), and not with the depth of the history,
+floor(FD_TAPS / 2). The count restarts at every release of the datapath
+reset, after ``rst_n`` and after ENABLE is written 1.
+
 I/Q delay
 ---------
 
@@ -630,8 +730,11 @@ the slave's retimed reset has acted can start a transfer while the slave still
 holds ``hreadyout`` low for an older one. The slave takes ``hready`` high
 against its own wait state as that restart: it drops the old access and holds
 the new one behind the guard. An access caught this way can reach the core
-once before the retimed reset and again after the guard; every command is
-idempotent, so the end state is the same.
+once before the retimed reset and again after the guard, about 110 core edges
+(100 ns) later. Executed twice, every command but an EVENTS write ends in the
+same state. An EVENTS write is not idempotent: its second execution clears
+again each flag written as 1, so an event that set one of those flags between
+the two executions is lost.
 
 Scan and clock gating
 ---------------------
