@@ -4,6 +4,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "runs/loop_report.rst"}]
+set rtl_dir [expr {[info exists ::env(CHECK_RTL)] ? $::env(CHECK_RTL) : "rtl"}]
 set_thread_count $threads
 
 # Name the commit that built the database
@@ -197,14 +198,14 @@ proc start_kind {name} {
 set loops {
   requantizer {
     label "requantizer state update"
-    rtl rtl/etm_requantizer.sv
+    rtl etm_requantizer.sv
     instance u_requantizer
     register error_state*_q
     note "``error_state2_q`` takes the earlier sample's error e0 and ``error_state1_q`` the later sample's error e1, into which e0 is fed ahead. ``error_state3_q`` and ``error_state4_q`` only shift."
   }
   pointer {
     label "DWA pointer update"
-    rtl rtl/etm_dwa.sv
+    rtl etm_dwa.sv
     instance u_dwa
     register pointer_q
     note "The pointer advances by both codes of the cycle, modulo 31."
@@ -213,11 +214,14 @@ set loops {
 set results {}
 foreach loop [dict keys $loops] {
   set label [dict get $loops $loop label]
-  set rtl_file [dict get $loops $loop rtl]
+  set rtl_file [file join $rtl_dir [dict get $loops $loop rtl]]
   set register [dict get $loops $loop register]
   set pattern [dict get $loops $loop instance].$register*
 
   # Match the state registers against the RTL
+  if {![file isfile $rtl_file]} {
+    error "loop_vt: missing $rtl_file"
+  }
   set bits [declared_bits $rtl_file $register]
   if {$bits == 0} {
     error "loop_vt: $rtl_file declares no register $register"
@@ -227,7 +231,7 @@ foreach loop [dict keys $loops] {
   if {[llength $cells] != $bits || [llength $d_pins] != $bits} {
     error "loop_vt: $pattern matches [llength $cells] registers and [llength $d_pins] D pins, $rtl_file declares $bits bits"
   }
-  puts "loop_vt: $label, $bits registers $pattern"
+  puts "loop_vt: $label, $bits registers $pattern, as $rtl_file declares"
 
   # Take the worst loop path
   set worst [worst_path $cells $d_pins]

@@ -4,6 +4,9 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_final.odb"}]
 
 # Read the database
+if {![file isfile $database]} {
+  error "size: missing $database"
+}
 puts "size: reading $database"
 read_db $database
 set block [ord::get_db_block]
@@ -45,7 +48,8 @@ dict with counts {
 }
 
 # Count the placed cells by kind
-# The scan enable tree is found from the port through its buffers. Clock, hold and repair cells are known by the names that the tree builder and the repair commands give them.
+# The scan enable tree is found from the port through its buffers. Hold and repair cells are known by the names that the repair commands give them.
+# A clock cell drives a net of signal type CLOCK, as the tree buffers, the clock gates and the SRAM clock buffers do. The SRAM clock buffers are named after their pin (u_table_bank0_u_macro_clk_buffer), so a name rule misses them.
 set scan_tree {}
 set pending [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $pending]} {
@@ -58,11 +62,20 @@ while {[llength $pending]} {
   }
 }
 set kinds [dict create logic 0 clock 0 hold 0 scan 0 repair 0]
+set clock_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} continue
   set name [$inst getName]
-  if {[string match ICG* [$master getName]] || [regexp {^(clkbuf|clkload|delaybuf)|_clock_buffer$} $name]} {
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
+    dict set clock_cells $name 1
     dict incr kinds clock
   } elseif {[string match hold* $name]} {
     dict incr kinds hold
@@ -77,6 +90,30 @@ foreach inst [$block getInsts] {
 dict with kinds {
   puts "size: placed cells by kind: $logic logic, $clock clock, $hold hold, $scan scan, $repair repair and port buffers"
 }
+
+# Check that every SRAM clock pin is driven by a clock cell
+# A database whose nets have lost their signal type would count the whole tree as logic, so it stops here.
+set sram_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "size: SRAM clock pin $pin is not connected"
+    }
+    set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? [[$driver getInst] getName] : [continue]}}]
+    if {[llength $drivers] != 1 || ![dict exists $clock_cells [lindex $drivers 0]]} {
+      error "size: SRAM clock pin $pin is driven by [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}], which is not counted as a clock cell"
+    }
+    incr sram_pins
+  }
+}
+if {$sram_pins == 0} {
+  error "size: $database holds no SRAM clock pin"
+}
+puts "size: $sram_pins SRAM clock pins, each driven by a clock cell"
 
 # Compare the placed cells with the plan
 # The band of 20% either side of the planned count is the project's own.

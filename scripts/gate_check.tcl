@@ -2,8 +2,10 @@
 
 package require json
 
-set work_dir build/gate_check
-set rtl_dir [expr {[info exists env(GATE_CHECK_RTL)] ? $env(GATE_CHECK_RTL) : "rtl"}]
+set design_file [expr {[info exists env(CHECK_DESIGN)] ? $env(CHECK_DESIGN) : "design.json"}]
+set tb_dir [expr {[info exists env(CHECK_TB)] ? $env(CHECK_TB) : "tb"}]
+set model_dir [expr {[info exists env(CHECK_MODELS)] ? $env(CHECK_MODELS) : "models"}]
+set work_dir [expr {[info exists env(CHECK_WORK)] ? "$env(CHECK_WORK)/gate_check" : "build/gate_check"}]
 
 proc fail {text} {
   puts "gate-check: FAIL, $text"
@@ -18,13 +20,13 @@ foreach tool {verilator make timeout} {
 }
 
 # Read the design description
-if {![file isfile design.json]} {
-  fail "missing design.json, run from the project's root"
+if {![file isfile $design_file]} {
+  fail "missing $design_file, run from the project's root"
 }
-set design [json::json2dict [read [open design.json]]]
+set design [json::json2dict [read [open $design_file]]]
 set entries [dict get $design bench plusargs]
 if {[llength $entries] == 0} {
-  fail "no plusargs entries in design.json"
+  fail "no plusargs entries in $design_file"
 }
 set period ""
 foreach clock [dict get $design clocks] {
@@ -33,19 +35,29 @@ foreach clock [dict get $design clocks] {
   }
 }
 if {$period eq ""} {
-  fail "no clk period in design.json"
+  fail "no clk period in $design_file"
+}
+set data_dirs [dict get $design bench data]
+if {[llength $data_dirs] != 1} {
+  fail "$design_file gives [llength $data_dirs] vector folders, expected one"
+}
+set data_dir [lindex $data_dirs 0]
+if {![file isdirectory $data_dir]} {
+  fail "missing $data_dir"
 }
 
 # Collect the sources
-# The RTL folder can be swapped for a changed copy, so design.json's rtl/ prefix is replaced by it.
-set sources {models/fakeram7_256x32.sv models/fakeregfile_128x64.sv tb/ICGx2_ASAP7_75t_L.sv}
+# The RTL folder of the design description can be swapped for a changed copy, so every design file must sit in that one folder.
+set design_dir [file dirname [lindex [dict get $design files] 0]]
+set rtl_dir [expr {[info exists env(GATE_CHECK_RTL)] ? $env(GATE_CHECK_RTL) : $design_dir}]
+set sources [list $model_dir/fakeram7_256x32.sv $model_dir/fakeregfile_128x64.sv $tb_dir/ICGx2_ASAP7_75t_L.sv]
 foreach file [dict get $design files] {
-  if {![string match rtl/* $file]} {
-    fail "design file $file is outside rtl/"
+  if {[file dirname $file] ne $design_dir} {
+    fail "design file $file is outside $design_dir/"
   }
-  lappend sources [file join $rtl_dir [string range $file 4 end]]
+  lappend sources [file join $rtl_dir [file tail $file]]
 }
-lappend sources tb/etm_config_gate_check.sv tb/etm_sram_gate_check.sv tb/margao_etm_tb.sv
+lappend sources $tb_dir/etm_config_gate_check.sv $tb_dir/etm_sram_gate_check.sv {*}[dict get $design bench files]
 foreach file $sources {
   if {![file isfile $file]} {
     fail "missing $file"
@@ -63,7 +75,7 @@ set build_seconds 900
 set start [clock seconds]
 set build [list timeout $build_seconds verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --x-initial unique --x-assign unique -j 4 --Mdir $work_dir/obj --top-module margao_etm_tb -o bench \
+  --x-initial unique --x-assign unique -j 4 --Mdir $work_dir/obj --top-module [dict get $design bench top] -o bench \
   +define+ETM_GATE_CHECK {*}$sources]
 if {[catch {exec {*}$build >& $work_dir/build.log} message options]} {
   set status [lindex [dict get $options -errorcode] end]
@@ -87,14 +99,22 @@ set sram_ports {
 
 # Run every plusargs entry
 # A BENCH FAIL ends the run with status 0, so the verdict is read from the log alone.
+# The bench reads its vectors from tests/cases by default, so a design description with another vector folder names each file.
 set run_seconds 120
 set failed 0
 foreach entry $entries {
   set name [string map {+ "" " " ,} $entry]
   set log $work_dir/logs/$name.log
+  set arguments $entry
+  if {$data_dir ne "tests/cases"} {
+    if {![regexp {\+case=(\S+)} $entry -> case] && ![regexp {\+test=(\S+)} $entry -> case]} {
+      set case workload
+    }
+    lappend arguments +vec=$data_dir/$case.vec
+  }
   set start [clock seconds]
   set status 0
-  if {[catch {exec timeout $run_seconds $work_dir/obj/bench {*}$entry +period_ns=$period >& $log} message options]} {
+  if {[catch {exec timeout $run_seconds $work_dir/obj/bench {*}$arguments +period_ns=$period >& $log} message options]} {
     set status [lindex [dict get $options -errorcode] end]
   }
   set seconds [expr {[clock seconds] - $start}]

@@ -5,7 +5,11 @@ source flow/settings.tcl
 source scripts/cell_models.tcl
 
 set mode [expr {$argc > 0 ? [lindex $argv 0] : "rtl"}]
-set bench tb/margao_etm_latency_tb.sv
+set design_file [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]
+set tb_dir [expr {[info exists ::env(CHECK_TB)] ? $::env(CHECK_TB) : "tb"}]
+set model_dir [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : "models"}]
+set results_dir [expr {[info exists ::env(CHECK_WORK)] ? "$::env(CHECK_WORK)/latency" : "build/latency"}]
+set bench $tb_dir/margao_etm_latency_tb.sv
 set resets {rst_n rst_n_short enable}
 set delays {0 1 255 511}
 
@@ -44,7 +48,7 @@ if {$mode eq "report"} {
   set output [expr {$argc > 1 ? [lindex $argv 1] : "runs/latency_alignment.rst"}]
   set views {}
   foreach view {rtl netlist} {
-    set file build/latency/$view/results.txt
+    set file $results_dir/$view/results.txt
     set results [read_results $file]
     if {[dict get $results view] ne $view || [dict get $results verdict] ne "PASS"} {
       fail "$file holds a [dict get $results view] run with verdict [dict get $results verdict]"
@@ -151,26 +155,30 @@ foreach tool {iverilog vvp timeout stdbuf md5sum git} {
 }
 
 # Collect the sources
-set models [lsort [glob -nocomplain models/*.sv]]
+set models [lsort [glob -nocomplain $model_dir/*.sv]]
 if {[llength $models] != 2} {
-  fail "expected the two memory models in models/, found [llength $models]"
+  fail "expected the two memory models in $model_dir/, found [llength $models]"
 }
-lappend models tb/ICGx2_ASAP7_75t_L.sv
+lappend models $tb_dir/ICGx2_ASAP7_75t_L.sv
 set defines {}
 set commit [exec git rev-parse --short HEAD]
 switch -- $mode {
   rtl {
     set root [expr {$argc > 1 ? [lindex $argv 1] : "."}]
-    if {![file isfile design.json]} {
-      fail "missing design.json"
+    if {![file isfile $design_file]} {
+      fail "missing $design_file"
     }
-    set design [json::json2dict [read [open design.json]]]
+    set design [json::json2dict [read [open $design_file]]]
     set sources $models
     foreach file [dict get $design files] {
       lappend sources [file join $root $file]
     }
-    set source "RTL in [expr {$root eq "." ? "rtl/" : "$root/rtl/"}]"
-    if {$root ne "."} {
+    set source "RTL in rtl/"
+    if {$design_file ne "design.json"} {
+      set source "RTL listed in $design_file"
+      append commit ", RTL listed in $design_file"
+    } elseif {$root ne "."} {
+      set source "RTL in $root/rtl/"
       append commit ", RTL copied to $root"
     } elseif {[catch {exec git diff --quiet HEAD -- rtl models}]} {
       append commit " with uncommitted RTL changes"
@@ -198,7 +206,8 @@ foreach file $sources {
 if {$mode eq "netlist"} {
   set source "``$netlist`` (md5 [lindex [exec md5sum $netlist] 0])"
 }
-set work_dir [expr {[info exists ::env(LATENCY_WORK)] ? $::env(LATENCY_WORK) : "build/latency/$mode"}]
+puts "latency: [string map {`` {}} $source], bench $bench"
+set work_dir [expr {[info exists ::env(LATENCY_WORK)] ? $::env(LATENCY_WORK) : "$results_dir/$mode"}]
 file mkdir $work_dir
 file delete $work_dir/results.txt
 

@@ -5,8 +5,10 @@ source scripts/cell_models.tcl
 
 set netlist [expr {$argc > 0 ? [lindex $argv 0] : "$build_dir/6_final.v"}]
 set chain_report [expr {$argc > 1 ? [lindex $argv 1] : "$build_dir/reports/scan_chains.txt"}]
-set work_dir build/own_checks/scan_[file rootname [file tail $netlist]]
-set bench tb/margao_etm_scan_tb.sv
+set tb_dir [expr {[info exists ::env(CHECK_TB)] ? $::env(CHECK_TB) : "tb"}]
+set model_dir [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : "models"}]
+set work_dir [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/own_checks"}]/scan_[file rootname [file tail $netlist]]
+set bench $tb_dir/margao_etm_scan_tb.sv
 set chain_count 8
 
 proc fail {text} {
@@ -20,11 +22,11 @@ foreach tool {verilator yosys timeout} {
     fail "$tool not found"
   }
 }
-set models [lsort [glob -nocomplain models/*.sv]]
+set models [lsort [glob -nocomplain $model_dir/*.sv]]
 if {[llength $models] != 2} {
-  fail "expected the two memory models in models/, found [llength $models]"
+  fail "expected the two memory models in $model_dir/, found [llength $models]"
 }
-lappend models tb/ICGx2_ASAP7_75t_L.sv
+lappend models $tb_dir/ICGx2_ASAP7_75t_L.sv
 foreach file [list $netlist $chain_report $bench {*}$models] {
   if {![file isfile $file]} {
     fail "missing $file"

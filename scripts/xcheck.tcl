@@ -5,8 +5,11 @@ source flow/settings.tcl
 source scripts/cell_models.tcl
 
 set view [expr {$argc > 0 ? [lindex $argv 0] : "rtl"}]
-set work_dir build/own_checks/xcheck_$view
-set bench tb/margao_etm_xcheck_tb.sv
+set design_file [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : "design.json"}]
+set tb_dir [expr {[info exists ::env(CHECK_TB)] ? $::env(CHECK_TB) : "tb"}]
+set model_dir [expr {[info exists ::env(CHECK_MODELS)] ? $::env(CHECK_MODELS) : "models"}]
+set work_dir [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/own_checks"}]/xcheck_$view
+set bench $tb_dir/margao_etm_xcheck_tb.sv
 
 proc fail {text} {
   puts "xcheck: FAIL, $text"
@@ -21,19 +24,19 @@ foreach tool [expr {$view eq "netlist" ? {iverilog vvp timeout yosys} : {iverilo
 }
 
 # Collect the sources
-set models [lsort [glob -nocomplain models/*.sv]]
+set models [lsort [glob -nocomplain $model_dir/*.sv]]
 if {[llength $models] != 2} {
-  fail "expected the two memory models in models/, found [llength $models]"
+  fail "expected the two memory models in $model_dir/, found [llength $models]"
 }
-lappend models tb/ICGx2_ASAP7_75t_L.sv
+lappend models $tb_dir/ICGx2_ASAP7_75t_L.sv
 set defines {}
 switch -- $view {
   rtl {
     set root [expr {$argc > 1 ? [lindex $argv 1] : "."}]
-    if {![file isfile design.json]} {
-      fail "missing design.json"
+    if {![file isfile $design_file]} {
+      fail "missing $design_file"
     }
-    set design [json::json2dict [read [open design.json]]]
+    set design [json::json2dict [read [open $design_file]]]
     set sources $models
     foreach file [dict get $design files] {
       lappend sources [file join $root $file]
@@ -54,6 +57,7 @@ foreach file $sources {
     fail "missing $file"
   }
 }
+puts "xcheck: [expr {$view eq "rtl" ? "RTL listed in $design_file" : $netlist}], bench $bench"
 file mkdir $work_dir
 
 # Model the cells of the netlist
