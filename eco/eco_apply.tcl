@@ -1,0 +1,419 @@
+# margao_etm functional ECO on the routed block
+
+source flow/settings.tcl
+set eco_dir $::env(ECO_DIR)
+set patch_file $::env(ECO_PATCH)
+set eco_leaf_window 20
+set reports $eco_dir/reports
+file mkdir $reports
+set_thread_count $threads
+package require json
+
+proc eco_fail {text} {
+  puts "eco: FAIL, $text"
+  exit 1
+}
+
+read_views
+read_db $build_dir/6_final.odb
+set_wire_parasitics
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set patch [::json::json2dict [read [open $patch_file]]]
+puts "eco: read [dict size $patch] patch sections from $patch_file"
+
+# Time the base on its own parasitics
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+set setup_base [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_base [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: base worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_base $hold_base]
+
+# Choose the leaf for the new registers
+# The flags must keep running while ENABLE is 0, so they hang on a leaf of the ungated clk branch that clocks the
+# configuration registers, the one whose arrival at ss lies nearest the mean of every clk register.
+proc ungated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set register_mean [mean_clock_arrival clk ss]
+set leaf ""
+set leaf_offset 1e9
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_config.* $name] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![ungated $clock_net]} continue
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  set offset [expr {abs($arrival - $register_mean)}]
+  if {$offset < $leaf_offset} {
+    set leaf_offset $offset
+    set leaf $clock_net
+    set leaf_arrival $arrival
+    set leaf_register $name
+  }
+}
+if {$leaf eq "" || $leaf_offset > $eco_leaf_window} {
+  eco_fail "no ungated configuration leaf within $eco_leaf_window ps of the register mean [format %.1f $register_mean] ps"
+}
+puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f ps, %+.1f ps from it" \
+  $register_mean [$leaf getName] $leaf_register $leaf_arrival [expr {$leaf_arrival - $register_mean}]]
+
+# Record the start
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Take out the fill
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $grt_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Start incremental routing
+# The router's callbacks follow every cell and net change from here on, so it is started before any edit.
+global_route -start_incremental
+set touched {}
+
+proc net_of {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    eco_fail "no net $name in the routed block"
+  }
+  return $net
+}
+
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# Create the new nets
+foreach name [dict get $patch new_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    eco_fail "net $name exists already"
+  }
+  touch [odb::dbNet_create $block $name]
+}
+
+# Create the new cells
+# Copies of the patched netlist's cells connect to new nets and to the tapped routed nets.
+set new_insts {}
+foreach cell [concat [dict get $patch new_cells] [dict get $patch registers]] {
+  set master [$db findMaster [dict get $cell master]]
+  if {$master eq "NULL"} {
+    eco_fail "no master [dict get $cell master]"
+  }
+  set name [dict get $cell name]
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    eco_fail "could not create $name"
+  }
+  dict for {pin net_name} [dict get $cell pins] {
+    set net [net_of $net_name]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend new_insts $inst
+}
+set new_registers {}
+foreach register [dict get $patch registers] {
+  lappend new_registers [$block findInst [dict get $register name]]
+}
+puts "eco: created [llength $new_insts] cells, [llength $new_registers] of them registers, and [llength [dict get $patch new_nets]] nets"
+
+# Rewire the changed endpoints
+set released {}
+foreach point [dict get $patch rewire] {
+  set inst [$block findInst [dict get $point inst]]
+  if {$inst eq "NULL"} {
+    eco_fail "no endpoint cell [dict get $point inst]"
+  }
+  set iterm [$inst findITerm [dict get $point pin]]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getName] ne [dict get $point old]} {
+    eco_fail "[dict get $point inst]/[dict get $point pin] is not on [dict get $point old]"
+  }
+  $iterm disconnect
+  $iterm connect [net_of [dict get $point new]]
+  touch $old
+  touch [net_of [dict get $point new]]
+  lappend released $old
+}
+puts "eco: rewired [llength [dict get $patch rewire]] endpoints"
+
+# Remove the dead cells
+# A combinational cell whose outputs drive nothing any more is removed, and so on back through its inputs.
+set removed {}
+while {[llength $released]} {
+  set net [lindex $released 0]
+  set released [lrange $released 1 end]
+  if {[llength [$net getBTerms]]} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq ""} continue
+  set master_name [[$driver getMaster] getName]
+  if {[regexp {^(SDFH|DFF|ICG|fake|TIE)} $master_name]} continue
+  set live 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set live 1
+    }
+  }
+  if {$live} continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal]} {
+      lappend inputs $input
+    }
+  }
+  lappend removed [list [$driver getName] $master_name]
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    touch $input
+    lappend released $input
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "eco: removed [llength $removed] dead cells"
+
+# Stitch the new registers into the nearest chain
+# The chain report of the base gives each chain's order. The new registers follow the nearest clk flop of a chain, in
+# the order of their names, and the flop after it takes the last new register's output.
+proc read_chains {path} {
+  set chains {}
+  set chain ""
+  foreach line [split [read [open $path]] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\d+) (\d)} $line -> chain clock length inverted]} {
+      dict set chains $chain clock $clock
+      dict set chains $chain inverted $inverted
+      dict set chains $chain flops {}
+    } elseif {[regexp {^\s+(\d+) (\S+) (\d)$} $line -> position name inverted]} {
+      dict with chains $chain {
+        lappend flops [list $name $inverted]
+      }
+    }
+  }
+  return $chains
+}
+set chains [read_chains $build_dir/reports/scan_chains.txt]
+set anchor [[$block findInst $leaf_register] getLocation]
+set best_chain ""
+set best_distance 1e12
+dict for {chain body} $chains {
+  if {[dict get $body clock] ne "clk"} continue
+  set flops [dict get $body flops]
+  for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+    set name [lindex $flops $position 0]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      eco_fail "chain $chain names $name, which is no cell"
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - [lindex $anchor 0]) + abs([lindex $location 1] - [lindex $anchor 1])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_chain $chain
+      set best_position $position
+      set best_inst $inst
+    }
+  }
+}
+set next_name [lindex [dict get $chains $best_chain flops] [expr {$best_position + 1}] 0]
+set next_inst [$block findInst [string map {[ \\[ ] \\]} $next_name]]
+set next_si [$next_inst findITerm SI]
+set link [$next_si getNet]
+set scan_enable [[$best_inst findITerm SE] getNet]
+foreach register $new_registers {
+  [$register findITerm SI] connect $link
+  [$register findITerm SE] connect $scan_enable
+  [$register findITerm CLK] connect $leaf
+  touch $link
+  set link [[$register findITerm QN] getNet]
+}
+$next_si disconnect
+$next_si connect $link
+touch $link
+touch $scan_enable
+touch $leaf
+puts "eco: [llength $new_registers] registers stitched into chain $best_chain after [$best_inst getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from $leaf_register"
+set chain_file [open $eco_dir/scan_insert.txt w]
+puts $chain_file "$best_chain $best_position [llength $new_registers]"
+foreach register $new_registers {
+  puts $chain_file [$register getName]
+}
+close $chain_file
+
+# Place the new cells beside their logic
+# Each new cell starts at the mean of the cells that it connects to, in a few passes so that cells between new
+# cells settle too, and is then legalized with every start cell locked.
+set positions {}
+foreach inst $new_insts {
+  dict set positions [$inst getName] $anchor
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $positions [$other_inst getName]]} {
+          lassign [dict get $positions [$other_inst getName]] x y
+        } else {
+          lassign [$other_inst getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+    if {[llength $xs]} {
+      dict set positions [$inst getName] [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $positions [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+set largest 0.0
+foreach inst $new_insts {
+  lassign [dict get $positions [$inst getName]] x y
+  lassign [$inst getLocation] placed_x placed_y
+  set distance [expr {(abs($placed_x - $x) + abs($placed_y - $y)) / double($dbu)}]
+  set largest [expr {max($largest, $distance)}]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+if {$moved} {
+  eco_fail "$moved start cells moved in legalization"
+}
+puts [format "eco: placed %d new cells, at most %.1f um from their start, no start cell moved" [llength $new_insts] $largest]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# Fill the rows again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $eco_dir/eco_placed.odb
+puts "eco: wrote $eco_dir/eco_placed.odb"
+
+# Reroute the touched nets
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set net_file [open $eco_dir/rerouted_nets.txt w]
+puts $net_file [join [lsort [dict keys $touched]] "\n"]
+close $net_file
+puts "eco: [dict size $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+# Route in detail
+# Should a kept net stop the router with DRT-1231, the wires of every net on that pin's cell are destroyed and the
+# route is run again, at most twice.
+set route_start [clock seconds]
+set attempt 1
+while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc $reports/eco_drc.rpt \
+    -verbose 1]} message]} {
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $reports/eco_route_$attempt.log]]]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 2} {
+    eco_fail "detailed_route stopped in attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: pin $pin has no access point, net [$net getName] destroyed"
+      }
+    }
+  }
+  incr attempt
+}
+set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
+puts "eco: $violations violations after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s"
+global_connect
+if {$violations} {
+  write_db $eco_dir/eco_violations.odb
+  eco_fail "$violations violations left, see $reports/eco_drc.rpt"
+}
+write_db $eco_dir/eco_routed.odb
+puts "eco: wrote $eco_dir/eco_routed.odb"
+
+# Record what changed
+set record [open $eco_dir/eco_changes.txt w]
+puts $record "removed [llength $removed]"
+foreach entry $removed {
+  puts $record "  [lindex $entry 0] [lindex $entry 1]"
+}
+puts $record "added [llength $new_insts]"
+foreach inst $new_insts {
+  puts $record "  [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+puts $record "rerouted [dict size $touched]"
+close $record
