@@ -97,6 +97,8 @@ eco-bench-check: $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE) && python3 model/make_vectors.py ../vectors
 	diff -r -q --exclude='*.v' $(ECO_SOURCE)/tests/cases build/eco/vectors
 	signoff run signoff/margao_etm_eco.toml --only lock,design,bench --out build/signoff/eco_bench -j $(THREADS)
+	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json --only design,bench \
+	  --out build/signoff/eco_locked_bench -j $(THREADS)
 
 # Continuous integration
 ci: model-check bench-check eco-bench-check gate-check place check-floorplan check-reset early-check
@@ -165,9 +167,12 @@ endef
 handoff-views: $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_TEXT) $(HANDOFF_PACKED)) \
   $(foreach case,$(HANDOFF_CASES),$(HANDOFF_BUILD)/$(case).replayed)
 
+# The release 1.1 views are kept in handoff/release_1_1, which the base configuration judges, and the ECO's in handoff/.
+HANDOFF_DIR ?= handoff/release_1_1
+
 handoff: handoff-views
-	@mkdir -p handoff
-	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_TEXT) $(HANDOFF_PACKED)) handoff/
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_TEXT) $(HANDOFF_PACKED)) $(HANDOFF_DIR)/
 
 $(HANDOFF_BUILD)/margao_etm.lef $(HANDOFF_BUILD)/margao_etm.v $(HANDOFF_BUILD)/margao_etm_pg.v &: flow/handoff_views.tcl $(SETTINGS) $(HANDOFF_SRC)/6_final.odb
 	$(call handoff_session,views,$(OPENROAD) flow/handoff_views.tcl)
@@ -232,7 +237,7 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) eco/copy_design.py $(shell git ls-files 
 
 # Synthesize the patched copy with the frozen script
 $(ECO_SOURCE)/build/flow/1_synth.v: $(ECO_SOURCE)/design.json
-	$(call eco_stage,1_synth,cd $(ECO_SOURCE) && env RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" yosys -q -l build_synth.log -c flow/synth.tcl)
+	$(call eco_stage,1_synth,(cd $(ECO_SOURCE) && env RTL_FILES="$$(ls rtl/*.sv | sort | tr '\n' ' ')" yosys -q -l build_synth.log -c flow/synth.tcl))
 
 # Compare the netlists and build the patch
 $(ECO_FLOW)/patch.json: eco/eco_patch.py $(ECO_PATCH) $(FLOW)/6_final.odb $(ECO_SOURCE)/build/flow/1_synth.v
@@ -258,11 +263,11 @@ $(ECO_FLOW)/reports/6_final_eco.png: eco/eco_image.tcl $(ECO_FLOW)/6_final.odb
 	$(call eco_stage,6_image,env QT_QPA_PLATFORM=offscreen $(ECO_ENV) openroad -no_init -gui -exit eco/eco_image.tcl)
 
 # Build the ECO database's hand-off views beside the base's
-eco-handoff-views:
-	$(MAKE) handoff-views HANDOFF_SRC=$(ECO_FLOW) HANDOFF_BUILD=build/eco/handoff
+eco-handoff-views: $(ECO_FLOW)/6_final.gds
+	$(MAKE) -j 4 handoff-views HANDOFF_SRC=$(ECO_FLOW) HANDOFF_BUILD=build/eco/handoff
 
 eco-handoff: eco-handoff-views
-	$(MAKE) handoff HANDOFF_SRC=$(ECO_FLOW) HANDOFF_BUILD=build/eco/handoff
+	$(MAKE) handoff HANDOFF_SRC=$(ECO_FLOW) HANDOFF_BUILD=build/eco/handoff HANDOFF_DIR=handoff
 
 # Own checks that sign-off does not make
 # Every input of a check is a variable, whose default is the base build. own-checks-eco sets them to the ECO build.
@@ -352,9 +357,10 @@ own-checks-eco:
 # runs/signoff.csv under its own name, and the logs of the own checks go to each flow's log folder.
 SIGNOFF_VERDICT = python3 -c "import json, sys; verdict = json.load(open('$(1)/report.json'))['verdict']; print('signoff: $(2)', verdict); sys.exit(verdict not in ('PASS', 'OPEN'))"
 
-signoff: gds layout-image handoff-views
+signoff: gds layout-image
 	@mkdir -p $(ECO_LOGS)
 	@$(MAKE) eco-gds eco-image eco-handoff-views > $(ECO_LOGS)/eco_stages.log 2>&1 & eco=$$!; \
+	$(MAKE) handoff-views || exit 1; \
 	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/margao_etm.toml --record --out build/signoff/margao_etm -j $(THREADS); \
 	wait $$own; own_status=$$?; \
@@ -363,9 +369,13 @@ signoff: gds layout-image handoff-views
 	echo "eco stages: exit $$eco_status, see $(ECO_LOGS)/eco_stages.log"; \
 	test $$eco_status -eq 0 || exit 1; \
 	$(MAKE) own-checks-eco > $(ECO_LOGS)/own_checks.log 2>&1 & own_eco=$$!; \
+	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json --only design,gatesim \
+	  --out build/signoff/eco_locked_gatesim -j 4 > $(ECO_LOGS)/locked_gatesim.log 2>&1 & locked=$$!; \
 	signoff run signoff/margao_etm_eco.toml --record --out build/signoff/margao_etm_eco -j $(THREADS); \
 	wait $$own_eco; own_eco_status=$$?; \
 	echo "own checks on the ECO: exit $$own_eco_status, see $(ECO_LOGS)/own_checks.log"; \
+	wait $$locked; locked_status=$$?; \
+	echo "locked bench on the ECO netlist: exit $$locked_status, see $(ECO_LOGS)/locked_gatesim.log"; \
 	$(call SIGNOFF_VERDICT,build/signoff/margao_etm,margao_etm) && \
 	$(call SIGNOFF_VERDICT,build/signoff/margao_etm_eco,margao_etm_eco) && \
-	test $$own_status -eq 0 && exit $$own_eco_status
+	test $$own_status -eq 0 -a $$locked_status -eq 0 && exit $$own_eco_status

@@ -277,6 +277,22 @@ supported. A register or table access takes about 5 ``hclk`` cycles and a
 COMMIT or ENABLE up to 64 ``clk`` cycles more, so your bus must accept wait
 states.
 
+From release 1.2 on, EVENTS at 0x020 tells your software whether its table,
+FLOOR, SLEW and fractional-delay coefficients drive the datapath into its
+limits. Bit 0 (SATURATED) is set when the shaper's clip changed a value, bit 1
+(SLEW_LIMITED) when the slew limit changed a step, and bit 2 (RANGE_CLIPPED)
+when the fractional-delay filter's clamp to 6141..57347 changed a sample. The flags are sticky:
+read EVENTS, then write the value that you read to clear exactly the flags
+that you saw, since an event at the edge of the clear sets its flag again.
+Only ``rst_n`` clears them; ``hresetn`` and ENABLE = 0 keep them. After a
+reset or a start with FLOOR more than SLEW away from the first target, expect
+SLEW_LIMITED, because the output starts at FLOOR. RANGE_CLIPPED counts only from the twelfth sample after a
+reset or a start (at ``FD_TAPS`` = 4), once the filters hold no reset zeros.
+Avoid clearing EVENTS across a short ``hresetn`` pulse: the write can then
+execute twice, about 110 ``clk`` edges apart, and an event between the two
+is lost. Release 1.1 answers 0x020 with ERROR, so software can tell the two
+releases apart by a read of EVENTS.
+
 Supplies
 --------
 

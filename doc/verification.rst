@@ -222,6 +222,52 @@ its run needs fails the run.
      - R8
      - 0.2
 
+Release 1.2 adds EVENTS through ``eco/events.patch``, which ``make
+eco-source`` applies to a copy of the sources in ``build/eco/src``. The copy's
+testbench is the locked one with an include of ``tb/margao_etm_events.svh``
+and one dispatch line, and its design list adds a twelfth run. The locked
+testbench itself also runs unchanged on the patched RTL (``make
+eco-bench-check``) and on the ECO netlist (``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - run
+     - what it checks
+     - design review
+     - seconds
+   * - ``+test=events +case=events``
+     - Codes and I/Q bit-exact against the model on every line, and 68 EVENTS
+       accesses from ``tests/cases/events.plan``, whose expected values the
+       model computes and only for quiet windows. SATURATED at both bounds,
+       SLEW_LIMITED rising, falling and on a start from FLOOR 0 with SLEW
+       0x800, RANGE_CLIPPED below 6141 and above 57347. The warm-up boundary is
+       pinned on both sides after ``rst_n`` and after a stop and start: the
+       clamp of sample 11 alone is not counted and that of sample 12 is. The
+       flags are cleared by ``rst_n`` only, kept over ENABLE = 0 and over
+       ``hresetn`` alone, and a clear works while the datapath is stopped.
+       Writes of 0, 0x5 and 0xfffffff9 clear only their own bits. Set wins:
+       a clear during a saturation on every sample reads back set, and 12
+       read and clear pairs raced against a single event must each find the
+       flag set exactly once, both outcomes appearing. A clear of
+       SLEW_LIMITED caught by a 1 ns ``hresetn`` pulse executes twice, and the
+       slew event between the two executions is lost. 0x018 and 0x01C still
+       give ERROR, byte, halfword and misaligned EVENTS accesses give ERROR
+       and clear nothing, and EVENTS word reads end OKAY with no half ERROR on
+       ``hresp``.
+     - E1, E2, E4, E5
+     - 0.1
+
+The events run was seen to fail on the RTL with the warm-up count one edge
+late (``WARM_EDGES`` 39: an EVENTS read gives 0 where the model gives 4) and
+one edge early (37: 4 where the model gives 0). Clear winning over set passes
+the weak set-wins check alone and is caught by the raced pairs. The race
+check assumes that a read and a write with the same bus timing execute at the
+same core edge, and depends on the clock periods and on a lead of 10 edges; it
+fails if that timing moves. The first execution of a double-executed write
+cannot be seen from the bus, so the run shows only the outcome.
+
 The seconds are those of one run on the RTL, without the build, which takes
 about 35 seconds. R10 cannot be seen at the ports and is left to sign-off
 timing. The bench shows only its functional side, that the table can be written

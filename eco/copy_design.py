@@ -29,3 +29,13 @@ with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 print(f"eco: {path} lists {len(design['files'])} RTL files and {len(plusargs)} bench runs of the copy")
+
+# Write a list of the locked bench on the patched RTL
+# The release 1.1 testbench and vectors run unchanged, from the project's own tb and tests folders.
+locked = json.load(open("design.json"))
+locked["files"] = design["files"]
+locked_path = f"{source}/design_locked.json"
+with open(locked_path, "w") as handle:
+    json.dump(locked, handle, indent=2)
+    handle.write("\n")
+print(f"eco: {locked_path} runs the locked bench's {len(locked['bench']['plusargs'])} runs on the patched RTL")

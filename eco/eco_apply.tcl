@@ -35,7 +35,8 @@ puts [format "eco: base worst setup slack %.1f ps, worst hold slack %.1f ps" $se
 
 # Choose the leaf for the new registers
 # The flags must keep running while ENABLE is 0, so they hang on a leaf of the ungated clk branch that clocks the
-# configuration registers, the one whose arrival at ss lies nearest the mean of every clk register.
+# configuration registers. Their data comes from the shaper and the fractional-delay filter, whose branches arrive
+# after the mean, so the latest such leaf within the window of the register mean is taken.
 proc ungated {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -58,7 +59,8 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   if {![ungated $clock_net]} continue
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-  set offset [expr {abs($arrival - $register_mean)}]
+  if {abs($arrival - $register_mean) > $eco_leaf_window - 2} continue
+  set offset [expr {$register_mean + $eco_leaf_window - $arrival}]
   if {$offset < $leaf_offset} {
     set leaf_offset $offset
     set leaf $clock_net
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
     set leaf_register $name
   }
 }
-if {$leaf eq "" || $leaf_offset > $eco_leaf_window} {
+if {$leaf eq ""} {
   eco_fail "no ungated configuration leaf within $eco_leaf_window ps of the register mean [format %.1f $register_mean] ps"
 }
 puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f ps, %+.1f ps from it" \
@@ -350,12 +352,129 @@ foreach inst $new_insts {
   }
 }
 
+# Repair timing on the new cells
+# Every start cell and every net that the patch leaves alone is dont_touch, so the repair can only size and buffer
+# the new cells and their nets. Hold buffers go in front of the rewired endpoints, whose old cones held the delay
+# cells that the removal took out.
+estimate_parasitics -placement
+set_dont_use $dont_use_cells
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set frozen_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend frozen_insts $inst
+  }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+  }
+}
+set before_repair [llength [$block getInsts]]
+report_checks -path_delay max -scenes ss -through [get_cells [dict keys $new_names]] -format end -group_path_count 5
+puts [format "eco: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps on placement estimates" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "vt_swap,sizeup"
+foreach inst $frozen_insts {
+  $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
+}
+report_checks -path_delay max -scenes ss -through [get_cells [dict keys $new_names]] -fields {fanout cap slew}
+
+# Add delay cells in front of the endpoints that miss hold
+# The repair command will not buffer a net whose driver is dont_touch, so each endpoint that misses hold gets HB4
+# cells between its new net and its pin, one a round, placed at the pin.
+set hold_master [$db findMaster HB4xp67_ASAP7_75t_L]
+set hold_added 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    lappend misses [get_property $path endpoint]
+  }
+  if {![llength $misses]} break
+  foreach pin $misses {
+    set pin_name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      set bterm [$block findBTerm $pin_name]
+      set driver [expr {$bterm eq "NULL" ? "NULL" : [[$bterm getNet] getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "eco: hold miss at $pin_name, which has no output buffer, left"
+        continue
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {![dict exists $touched [$net getName]]} {
+      puts "eco: hold miss at $pin_name on untouched net [$net getName] left"
+      continue
+    }
+    set delay [odb::dbInst_create $block $hold_master "eco_hold_$hold_added"]
+    set delayed [odb::dbNet_create $block "eco_hold_net_$hold_added"]
+    incr hold_added
+    [$delay findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $delayed
+    [$delay findITerm Y] connect $delayed
+    lassign [$inst getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    touch $net
+    touch $delayed
+    lappend new_insts $delay
+  }
+  puts "eco: hold round $round, [llength $misses] endpoints below the margin, $hold_added delay cells so far"
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && ![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lappend new_insts $inst
+    lappend repaired $inst
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    eco_fail "$name moved in the legalization after the repair"
+  }
+}
+report_checks -path_delay max -scenes ss -through [get_cells [dict keys $new_names]] -format end -group_path_count 5
+puts [format "eco: repair added %d cells; worst setup slack %.1f ps, worst hold slack %.1f ps on placement estimates" \
+  [llength $repaired] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 write_db $eco_dir/eco_placed.odb
 puts "eco: wrote $eco_dir/eco_placed.odb"
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+  exit
+}
 
 # Reroute the touched nets
 foreach net [dict values $touched] {
@@ -372,7 +491,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # Route in detail
 # Should a kept net stop the router with DRT-1231, the wires of every net on that pin's cell are destroyed and the
-# route is run again, at most twice.
+# route is run again, at most four times.
 set route_start [clock seconds]
 set attempt 1
 while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
@@ -380,7 +499,7 @@ while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
     -output_drc $reports/eco_drc.rpt \
     -verbose 1]} message]} {
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $reports/eco_route_$attempt.log]]]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 2} {
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 4} {
     eco_fail "detailed_route stopped in attempt $attempt: $message"
   }
   foreach {line pin} $pins {

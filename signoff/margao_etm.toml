@@ -85,16 +85,17 @@ to_ns = "steady_end_ns"
 macro_mw = { fakeram7_256x32 = 1.9, fakeregfile_128x64 = 0.4 }
 
 # hand-off views: make handoff-views rebuilds them from the routed database into build/handoff
+# The release 1.1 views are kept in handoff/release_1_1, since handoff/ holds the ECO database's views.
 [[rebuilt]]
-committed = "handoff/margao_etm.lef"
+committed = "handoff/release_1_1/margao_etm.lef"
 built = "build/handoff/margao_etm.lef"
 
 [[rebuilt]]
-committed = "handoff/margao_etm_*.lib"
+committed = "handoff/release_1_1/margao_etm_*.lib"
 built = "build/handoff/margao_etm_*.lib"
 
 [[rebuilt]]
-committed = "handoff/margao_etm_*.sdc"
+committed = "handoff/release_1_1/margao_etm_*.sdc"
 built = "build/handoff/margao_etm_*.sdc"
 
 # power recovery: the sustained workload at TT, SRAM allowance included
