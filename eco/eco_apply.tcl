@@ -74,6 +74,15 @@ if {$leaf eq ""} {
 puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f ps, %+.1f ps from it" \
   $register_mean [$leaf getName] $leaf_register $leaf_arrival [expr {$leaf_arrival - $register_mean}]]
 
+# Count the router's markers on the start
+# The router's own checker finds markers on the release 1.1 block that sign-off's DRC deck passes (508 on the fourth
+# release 1.1 build), and detailed routing cannot clear them, so the patched block may keep at most as many. Sign-off's
+# drc check judges the layout. The check runs in a session of its own, apart from the routing of this one.
+exec env MARKERS_DB=$build_dir/6_final.odb MARKERS_REPORT=$reports/base_markers.rpt \
+  openroad -no_init -exit eco/eco_markers.tcl >@ stdout 2>@ stderr
+set base_markers [regexp -all -line {^\s*violation type:} [read [open $reports/base_markers.rpt]]]
+puts "eco: the router's checker finds $base_markers markers on the start"
+
 # Record the start
 set before {}
 foreach inst [$block getInsts] {
@@ -515,11 +524,11 @@ while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
   incr attempt
 }
 set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
-puts "eco: $violations violations after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s"
+puts "eco: $violations markers after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s, against $base_markers on the start"
 global_connect
-if {$violations} {
+if {$violations > $base_markers} {
   write_db $eco_dir/eco_violations.odb
-  eco_fail "$violations violations left, see $reports/eco_drc.rpt"
+  eco_fail "$violations markers left, more than the $base_markers of the start, see $reports/eco_drc.rpt"
 }
 write_db $eco_dir/eco_routed.odb
 puts "eco: wrote $eco_dir/eco_routed.odb"
