@@ -76,8 +76,8 @@ puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f 
 
 # Count the router's markers on the start
 # The router's own checker finds markers on the release 1.1 block that sign-off's DRC deck passes (508 on the fourth
-# release 1.1 build), and detailed routing cannot clear them, so the patched block may keep at most as many. Sign-off's
-# drc check judges the layout. The check runs in a session of its own, apart from the routing of this one.
+# release 1.1 build), and detailed routing does not clear them all. The check runs in a session of its own, apart from
+# the routing of this one, and the patched block's markers are judged against it after the route.
 exec env MARKERS_DB=$build_dir/6_final.odb MARKERS_REPORT=$reports/base_markers.rpt \
   openroad -no_init -exit eco/eco_markers.tcl >@ stdout 2>@ stderr
 set base_markers [regexp -all -line {^\s*violation type:} [read [open $reports/base_markers.rpt]]]
@@ -485,6 +485,29 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
   exit
 }
 
+# Add the nets that run over the new cells
+# A kept M1 or M2 wire across a new cell's footprint shorts to its pins and obstructions, and the router did not move
+# such wires on its own, so their nets are rerouted too.
+set box_file [open $eco_dir/new_cells.txt w]
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  puts $box_file "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $box_file
+exec python3 eco/nets_over_cells.py $build_dir/6_final.def $eco_dir/new_cells.txt $eco_dir/nets_over_cells.txt >@ stdout
+set over 0
+foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    eco_fail "net $name of the base's DEF is not in the block"
+  }
+  if {![dict exists $touched $name]} {
+    incr over
+  }
+  touch $net
+}
+puts "eco: $over more nets to reroute because they run over new cells"
+
 # Reroute the touched nets
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -526,12 +549,6 @@ while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
 set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
 puts "eco: $violations markers after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s, against $base_markers on the start"
 global_connect
-if {$violations > $base_markers} {
-  write_db $eco_dir/eco_violations.odb
-  eco_fail "$violations markers left, more than the $base_markers of the start, see $reports/eco_drc.rpt"
-}
-write_db $eco_dir/eco_routed.odb
-puts "eco: wrote $eco_dir/eco_routed.odb"
 
 # Record what changed
 set record [open $eco_dir/eco_changes.txt w]
@@ -545,3 +562,13 @@ foreach inst $new_insts {
 }
 puts $record "rerouted [dict size $touched]"
 close $record
+
+# Judge the markers
+# A short, or a marker on a rerouted net or a new cell, fails the stage; other markers may stand up to the start's count.
+if {[catch {exec python3 eco/check_markers.py $reports/eco_drc.rpt $reports/base_markers.rpt \
+    $eco_dir/rerouted_nets.txt $eco_dir/eco_changes.txt >@ stdout 2>@ stderr}]} {
+  write_db $eco_dir/eco_violations.odb
+  eco_fail "the router left markers of the patch, see $reports/eco_drc.rpt and $eco_dir/eco_violations.odb"
+}
+write_db $eco_dir/eco_routed.odb
+puts "eco: wrote $eco_dir/eco_routed.odb"

@@ -1,0 +1,44 @@
+# ECO router markers
+
+import re
+import sys
+
+report, start_report, rerouted, changes = sys.argv[1:5]
+
+
+def markers(path):
+    found = []
+    text = open(path).read()
+    for block in text.split("violation type:")[1:]:
+        kind = block.split("\n")[0].strip()
+        sources = re.findall(r"(net|inst):(\S+)", block)
+        found.append((kind, sources))
+    return found
+
+
+eco = markers(report)
+start = markers(start_report)
+touched = {line.strip() for line in open(rerouted) if line.strip()}
+added = set()
+section = None
+for line in open(changes):
+    heading = re.match(r"^(removed|added|rerouted) ", line)
+    if heading:
+        section = heading.group(1)
+    elif section == "added" and line.split():
+        added.add(line.split()[0])
+
+# Judge the patched block's markers
+# A short, or any marker on a rerouted net or a new cell, is the ECO's own fault. Markers on other nets are
+# allowed up to the count that the router's checker finds on the start.
+shorts = [marker for marker in eco if marker[0] == "Short"]
+own = [marker for marker in eco
+       if any((kind == "net" and name in touched) or (kind == "inst" and name in added) for kind, name in marker[1])]
+print(f"markers: {len(eco)} on the patched block, {len(start)} on the start; "
+      f"{len(shorts)} shorts, {len(own)} on rerouted nets or new cells")
+for kind, sources in (shorts + own)[:10]:
+    print(f"markers:   {kind}: {' '.join(f'{a}:{b}' for a, b in sources)}")
+if shorts or own or len(eco) > len(start):
+    print("markers: FAIL")
+    sys.exit(1)
+print("markers: PASS")
