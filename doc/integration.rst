@@ -9,8 +9,9 @@ asynchronous clocks, ``clk`` at 1.1 GHz and ``hclk`` at 400 MHz. The
 transceiver carries two instances, one for each transmit chain.
 
 This guide tells you how to place, clock, constrain, supply and test the
-block. The views that you need are in ``handoff/`` and are listed in its
-README. What the ports and registers do is specified in the margao-etm
+block. The views that you need are listed in the README of ``handoff/``;
+those of release 1.1 are in ``handoff/release_1_1/``. What the ports and
+registers do is specified in the margao-etm
 interface.
 
 Views and figures
@@ -22,7 +23,9 @@ layout name the run that gave them. They were taken on the fourth release
 1.1 build, the release database, which ``make signoff THREADS=8`` built from
 a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
 block and added no hold cell, because hold was met. The LEF, Liberty and SDC
-files in ``handoff/`` were rebuilt from that database.
+files in ``handoff/release_1_1/`` were rebuilt from that database. Release
+1.2, which adds the EVENTS register as an ECO on that database, is not signed
+off yet and has no views of its own.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.

@@ -288,6 +288,69 @@ Open items
 - The same two mutants in the whole design and two in the control logic
   survive as in release 1.0 (28 of 30 and 18 of 20 killed).
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 adds the EVENTS register at 0x020 as a functional ECO on the
+release 1.1 database. Its RTL, constraints and flow scripts are those of
+release 1.1, which stay locked, so ``make`` still rebuilds the release 1.1
+database exactly. The change lives in ``eco/events.patch`` (RTL, model,
+testbench, design list), which ``make`` applies to a copy of the sources in
+``build/eco/src``, and in the ECO stages of ``eco/``. Release 1.2 is not
+signed off, and no commit names it yet.
+
+What changes
+~~~~~~~~~~~~
+
+- Function. EVENTS holds three sticky flags (SATURATED, SLEW_LIMITED,
+  RANGE_CLIPPED), written 1 to clear, cleared only by ``rst_n``. RANGE_CLIPPED
+  counts from 37 + (``FD_TAPS`` - 1) / 2 datapath edges after the datapath's
+  reset release. An EVENTS write caught by a short ``hresetn`` pulse can
+  execute twice. Everything else, 0x018 and 0x01C included, is unchanged.
+- ECO stages. ``make eco-synth`` maps the patched copy with the frozen
+  script. ``make eco-patch`` finds the changed endpoints (simulation, then ABC
+  proofs) and builds the patch back to proved taps on routed nets. ``make
+  eco-route`` inserts, places and repairs the new cells with every start cell
+  locked, stitches the new flops into chain 2 on an ungated configuration
+  leaf, and reroutes the touched nets. ``make eco-final`` writes the final
+  views and traces the chains, and ``make eco-gds`` the GDS.
+- Sign-off. ``signoff/margao_etm_eco.toml`` judges the ECO database with the
+  same locked limits, the patched synthesis as ``files.synth``, a ``[frozen]``
+  table with the release 1.1 database as start, and the release 1.2 goals.
+  The base configuration now judges the release 1.1 views in
+  ``handoff/release_1_1``.
+- Own checks. ``make own-checks-eco`` runs every own check on the ECO
+  database and the patched copy. size-check counts the six SRAM clock buffers
+  as clock cells.
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+The development run (``runs/eco_stage.rst``) took the ECO stages over the
+fourth release 1.1 build. The patch found 52 changed endpoints and 9 new
+registers and added 393 cells, and sign-off's ``equiv``, ``rtl`` and
+``frozen`` passed on its placed database. Its detailed route left 24 shorts
+between kept wires and new cells, so its routed database was not signed off.
+Commit 207d365 reroutes the nets that run over new cells and fails the stage
+on a short or any marker of its own. ``make signoff THREADS=8`` from a clean
+checkout of 207d365 (``runs/release_1_2.rst``) had not finished when this
+was written.
+
+Rebuilding
+~~~~~~~~~~
+
+Every release rebuilds from a clean checkout with an empty ``build/``:
+
+.. code-block:: sh
+
+   git checkout 6add02a && make signoff THREADS=8   # release 1.0, about 1.5 h
+   git checkout fa2cc8c && make signoff THREADS=8   # release 1.1, about 2 h
+   git checkout main && make signoff THREADS=8      # release 1.1 base and the release 1.2 ECO, about 4 h
+
+The third rebuilds the release 1.1 database with its own sign-off and own
+checks, then the ECO database with its sign-off, the locked bench on its
+netlist and ``make own-checks-eco``.
+
 Contents
 --------
 

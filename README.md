@@ -28,9 +28,22 @@ on that database and `--release` printed SIGNOFF PASS too
 [release notes](doc/release.rst)). Later commits change only records and
 documents.
 
+Release 1.2 adds the EVENTS register (offset 0x020: SATURATED,
+SLEW_LIMITED and RANGE_CLIPPED, write 1 to clear) as a functional ECO on the
+routed release 1.1 database, with the release 1.1 RTL, constraints and flow
+left as they are. It is **not signed off**. The patch (`eco/events.patch`)
+passes the copy's bench, the locked release 1.1 bench passes unchanged on the
+patched RTL, and on the development run (the ECO stages on the fourth release
+1.1 build) sign-off's `equiv`, `rtl` and `frozen` passed on the placed ECO
+database with 393 cells added and no start cell moved. The detailed route of
+that run left 24 shorts where kept wires cross new cells; the fix (commit
+207d365) reroutes those nets too and has not yet been taken through a route
+([ECO record](runs/eco_stage.rst), [release notes](doc/release.rst)).
+
 ## Targets
 
-Layout figures are from the sign-off run on the fourth release 1.1 build
+The targets below are those of release 1.1, the signed-off release. Layout
+figures are from the sign-off run on the fourth release 1.1 build
 (commit b993c8a, `make signoff THREADS=8`, [record](runs/release_1_1.rst)),
 its own checks and its own clock report; bench figures hold for every commit
 since c9be8e8. Power is on the workload at TT, with an allowance of 1.9 mW
@@ -45,7 +58,7 @@ Liberty power.
 | throughput | 1 sample and 2 codes a cycle | 1.000 and 2.000 | bench `test=workload` |
 | I/Q delay | L + D exactly | exact at D = 0, 1, 3, 4, 255, 511 and across live changes | bench `test=align`, `test=delay_change`, `make latency-check` |
 | bit-exact codes and I/Q | against the model | 11 of 11 runs pass on RTL and both netlists | sign-off `bench`, `gatesim` |
-| size | about 50,000 placed cells | 50,853 placed: 45,424 logic (the six SRAM clock buffers among them), 363 clock, 3,148 hold, 101 scan, 1,817 repair and port buffers; utilization 60.0% | sign-off `placement`, `make size-check` |
+| size | about 50,000 placed cells | 50,853 placed: 45,418 logic, 369 clock (the six SRAM clock buffers among them), 3,148 hold, 101 scan, 1,817 repair and port buffers; utilization 60.0% | sign-off `placement`, `make size-check` |
 | outline | 2:1 from 54% utilization | die 168.48 x 84.24 um (14,193 um2, aspect 2.00), core 164.16 x 82.08 um at 54.4% | sign-off `goals`, `make check-floorplan` |
 | SLVT share | at most 25% of cells, 15.2% for release 1.1 | 8.9% (4,539 of 50,853) | `make loop-vt-check` ([report](runs/loop_report.rst)) |
 | modulator loop slack | reported | +141.5 ps at SS; DWA pointer +321.2 ps | `make loop-vt-check` |
@@ -74,6 +87,18 @@ first release build are in `runs/tree_trials.rst`, the proof of the ECO
 stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 `runs/release_1_1.rst`.
 
+### Release 1.2 targets
+
+| target | required | measured | run |
+|---|---|---|---|
+| every release 1.1 goal | unchanged | not measured on a routed ECO database yet | ECO sign-off `goals` |
+| cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells | development run, sign-off `frozen` on the placed database |
+| nets rerouted | at most 1,500 | 775 marked on the development run, about 1,270 with the fix of 207d365 (estimate from the base's DEF) | `make eco-route` |
+| start cells moved | 0 | 0 | sign-off `frozen`, `make eco-route` |
+| SLVT share | at most 15.2% | not measured on the ECO database yet | `make own-checks-eco` |
+| function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs on the patched RTL, 11 of 11 locked runs on it | `make eco-bench-check` |
+| equivalence | the routed block equals the patched synthesis | PASS on the placed development database | sign-off `equiv`, `rtl` |
+
 ## Using it
 
 You need the tools of this machine on the path: `signoff` (the sign-off
@@ -89,6 +114,11 @@ make ci
 
 It checks the model and that the vectors in `tests/cases` are its output,
 runs `signoff run signoff/margao_etm.toml --only lock,design,bench,coverage,mutants`,
+applies `eco/events.patch` to a copy of the sources and checks the copy's
+model and vectors, its bench and the locked bench on the patched RTL
+(`make eco-bench-check`, `signoff run signoff/margao_etm_eco.toml --only
+lock,design,bench`; coverage and mutants of the patched RTL run in the ECO's
+full sign-off under `make signoff`),
 takes the design through placement (`make place`, which fails on an
 unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 an open supply pin), holds the placed database to the floorplan and scan
@@ -106,7 +136,12 @@ utilization), `latency-check` (envelope latency and I/Q alignment on the RTL
 and the final netlist, written to `runs/latency_alignment.rst`) and
 `gate-check` (the configuration and SRAM clock gates, with monitors bound
 into the bench). The own checks' log is `build/flow/logs/own_checks.log`, and
-the whole target takes about two hours. Stage targets:
+the whole target takes about two hours for the base. `make signoff` then
+applies the ECO (`eco-source`, `eco-synth`, `eco-patch`, `eco-route`,
+`eco-final`, `eco-gds`, `eco-image`, `eco-handoff-views`, into `build/eco`),
+runs `signoff run signoff/margao_etm_eco.toml --record` on the ECO database,
+the locked bench on its netlist, and `make own-checks-eco`. The ECO route
+alone took about 80 minutes on the development run. Stage targets:
 `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`,
 `final`, `gds`. `make ir-map` draws sign-off's drop maps. `FD_TAPS` and
 `THREADS` (default 8) are make variables; the figures here were made at 8
@@ -138,11 +173,12 @@ committed. `doc/integration.rst` tells the integrator how to use them, and
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration, release |
 | `runs/` | run table, run records, report excerpts and pictures |
-| `handoff/` | the committed hand-off views (LEF, Liberty, SDC) and how to use the model |
+| `handoff/` | the committed hand-off views (release 1.1 in `release_1_1/`) and how to use the model |
+| `eco/` | the EVENTS patch and the scripts of the ECO stages |
 
 ## Closed and open
 
-Closed: specification, interface and four review tables (the third with
+Closed: specification, interface and five review tables (the third with
 its closing runs, the fourth for release 1.1); model and vectors; RTL at
 `FD_TAPS` = 4 with the configuration and SRAM clock gates; testbench covering
 the review findings; constraints for both modes; flow to GDS with scan chains
@@ -151,9 +187,24 @@ copies, no dummy loads and the SRAM gates fed through buffers of their own,
 routing and an ECO stage with leakage recovery; power grid with its own
 straps over each SRAM; release 1.0 and release 1.1 signed off, with every
 release 1.1 goal met and nothing pending; hand-off views rebuilt from the
-release 1.1 database, and integration notes (`doc/release.rst`).
+release 1.1 database, and integration notes (`doc/release.rst`). For release
+1.2: EVENTS specified, patched into a copy of the RTL, model and bench, and
+tested there; ECO stages that find the changed endpoints by proof, copy the
+changed cones back to proved taps, place, repair and stitch the new cells,
+and route them; the ECO sign-off configuration and own checks on the ECO
+database.
 
 Open:
+- Release 1.2 is not signed off. The ECO's detailed route on the
+  development run left 232 router markers, 24 of them shorts between kept
+  M1 and M2 wires and new cells; the stage now reroutes every net that runs
+  over a new cell and fails on any short or marker of its own, but that has
+  not been taken through a route yet. No hand-off views of the ECO database
+  exist, so `handoff/` holds only the release 1.1 views in `release_1_1/`.
+- The ECO route takes about 80 minutes, most of it in the router's pin
+  access (twice, after a DRT-1231 on a kept pin) and in 64 iterations that
+  do not clear the markers that the router's checker already finds on the
+  release 1.1 database (508, which sign-off's DRC deck passes).
 - The register insertion at SS is 295.0 ps, which meets the 307 ps goal of
   the specification. It is 9.1 ps above the 285.9 ps mean that the second
   release 1.1 build reached. The netlist with each array word under its own

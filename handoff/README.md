@@ -1,9 +1,12 @@
 # margao-etm hand-off views
 
 This folder holds the views of the `margao_etm` hard macro that chip
-integration needs. `make handoff` builds them from the routed database (by
-default `build/flow`, or the folder named by `HANDOFF_SRC`) into
-`build/handoff` and copies them here. How to place, clock, constrain and
+integration needs. The views of release 1.1 are in `release_1_1/`, where
+`make handoff` copies the views that it builds from the routed database of
+`build/flow` (through `build/handoff`), and which the base sign-off
+configuration judges. The views of the release 1.2 ECO database go into this
+folder itself, through `make eco-handoff`, once that database is signed off;
+until then it holds none. How to place, clock, constrain and
 supply the block is described in the integration guide (`doc/integration.rst`).
 
 | file | contents | made by |
