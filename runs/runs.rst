@@ -164,3 +164,14 @@ cell means the stage that gives the figure was not reached.
      - 50,853
      - 6,768
      - ``release_1_1.rst``
+   * - release 1.2 ECO, development run (on the fourth release 1.1 build)
+     - ECO scripts of ba61885
+     - ECO route with 232 router markers, 24 shorts; final views for timing
+     - 12.7
+     - 
+     - 3.7
+     - 
+     - 232 router markers
+     - 50,853 + 393 - 243
+     - 
+     - ``eco_stage.rst``
