@@ -8,7 +8,8 @@ stages (``make eco-patch``, ``eco-route``, ``eco-final``, ``eco-gds``) turn
 the base's ``build/flow/6_final.odb`` into ``build/eco/flow/6_final.odb``.
 This record is of the development run, made on the fourth release 1.1 build
 (``make signoff THREADS=8`` from a clean checkout of commit b993c8a) with the
-ECO scripts of this commit at 8 threads. The release run is recorded in
+ECO scripts of commit ba61885 at 8 threads, whose stage stopped on any router
+marker. The release run is recorded in
 ``runs/release_1_2.rst``.
 
 What the patch changes
