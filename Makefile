@@ -247,7 +247,7 @@ $(ECO_FLOW)/patch.json: eco/eco_patch.py $(ECO_PATCH) $(FLOW)/6_final.odb $(ECO_
 	@test -s $@
 
 # Insert, place and route the patch on the base
-$(ECO_FLOW)/eco_routed.odb: eco/eco_apply.tcl eco/eco_markers.tcl eco/check_markers.py eco/nets_over_cells.py $(SETTINGS) \
+$(ECO_FLOW)/eco_routed.odb: eco/eco_apply.tcl eco/check_markers.py eco/nets_over_cells.py $(SETTINGS) \
   $(CONSTRAINTS) $(ECO_FLOW)/patch.json $(FLOW)/6_final.odb
 	$(call eco_stage,3_route,$(ECO_ENV) $(OPENROAD) eco/eco_apply.tcl)
 	@test -s $@

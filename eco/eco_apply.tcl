@@ -74,15 +74,6 @@ if {$leaf eq ""} {
 puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f ps, %+.1f ps from it" \
   $register_mean [$leaf getName] $leaf_register $leaf_arrival [expr {$leaf_arrival - $register_mean}]]
 
-# Count the router's markers on the start
-# The router's own checker finds markers on the release 1.1 block that sign-off's DRC deck passes (508 on the fourth
-# release 1.1 build), and detailed routing does not clear them all. The check runs in a session of its own, apart from
-# the routing of this one, and the patched block's markers are judged against it after the route.
-exec env MARKERS_DB=$build_dir/6_final.odb MARKERS_REPORT=$reports/base_markers.rpt \
-  openroad -no_init -exit eco/eco_markers.tcl >@ stdout 2>@ stderr
-set base_markers [regexp -all -line {^\s*violation type:} [read [open $reports/base_markers.rpt]]]
-puts "eco: the router's checker finds $base_markers markers on the start"
-
 # Record the start
 set before {}
 foreach inst [$block getInsts] {
@@ -547,7 +538,7 @@ while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
   incr attempt
 }
 set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
-puts "eco: $violations markers after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s, against $base_markers on the start"
+puts "eco: $violations markers after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s"
 global_connect
 
 # Record what changed
@@ -564,8 +555,10 @@ puts $record "rerouted [dict size $touched]"
 close $record
 
 # Judge the markers
-# A short, or a marker on a rerouted net or a new cell, fails the stage; other markers may stand up to the start's count.
-if {[catch {exec python3 eco/check_markers.py $reports/eco_drc.rpt $reports/base_markers.rpt \
+# The router's checker also finds markers on the release 1.1 block, which sign-off's DRC deck passes (508 on the
+# fourth release 1.1 build), and the route does not clear them all. A short, or a marker on a rerouted net or a new
+# cell, fails the stage; the others are left to sign-off's drc check.
+if {[catch {exec python3 eco/check_markers.py $reports/eco_drc.rpt \
     $eco_dir/rerouted_nets.txt $eco_dir/eco_changes.txt >@ stdout 2>@ stderr}]} {
   write_db $eco_dir/eco_violations.odb
   eco_fail "the router left markers of the patch, see $reports/eco_drc.rpt and $eco_dir/eco_violations.odb"
