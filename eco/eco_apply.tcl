@@ -439,7 +439,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set repaired {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && ![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]} {
+  if {![dict exists $before [$inst getName]] && ![dict exists $new_names [$inst getName]] && ![[$inst getMaster] isFiller]
+      && [lsearch -exact $new_insts $inst] < 0} {
     lappend new_insts $inst
     lappend repaired $inst
   }
@@ -478,7 +479,7 @@ if {[info exists ::env(ECO_PLACE_ONLY)]} {
 
 # Add the nets that run over the new cells
 # A kept M1 or M2 wire across a new cell's footprint shorts to its pins and obstructions, and the router did not move
-# such wires on its own, so their nets are rerouted too.
+# such wires on its own, so their nets are rerouted too. Nets that the removal of dead cells took out are skipped.
 set box_file [open $eco_dir/new_cells.txt w]
 foreach inst $new_insts {
   set box [$inst getBBox]
@@ -490,7 +491,7 @@ set over 0
 foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    eco_fail "net $name of the base's DEF is not in the block"
+    continue
   }
   if {![dict exists $touched $name]} {
     incr over
