@@ -332,9 +332,11 @@ registers and added 393 cells, and sign-off's ``equiv``, ``rtl`` and
 ``frozen`` passed on its placed database. Its detailed route left 24 shorts
 between kept wires and new cells, so its routed database was not signed off.
 Commit 207d365 reroutes the nets that run over new cells and fails the stage
-on a short or any marker of its own. ``make signoff THREADS=8`` from a clean
-checkout of 207d365 (``runs/release_1_2.rst``) had not finished when this
-was written.
+on a short or any marker of its own. In the release build
+(``runs/release_1_2.rst``), ``make signoff THREADS=8`` rebuilt the release
+1.1 database exactly, and its sign-off printed SIGNOFF PASS (29 passed) with
+the own checks passing; the ECO stages stopped twice on faults of the stage
+(fixed in 52aebbe and d44da49) before their third run.
 
 Rebuilding
 ~~~~~~~~~~

@@ -36,9 +36,11 @@ passes the copy's bench, the locked release 1.1 bench passes unchanged on the
 patched RTL, and on the development run (the ECO stages on the fourth release
 1.1 build) sign-off's `equiv`, `rtl` and `frozen` passed on the placed ECO
 database with 393 cells added and no start cell moved. The detailed route of
-that run left 24 shorts where kept wires cross new cells; the fix (commit
-207d365) reroutes those nets too and has not yet been taken through a route
-([ECO record](runs/eco_stage.rst), [release notes](doc/release.rst)).
+that run left 24 shorts where kept wires cross new cells; the stage now
+reroutes those nets too. In the release build, `make signoff THREADS=8`
+rebuilt the release 1.1 database to the same figures and its sign-off printed
+SIGNOFF PASS ([ECO record](runs/eco_stage.rst), [release build](runs/release_1_2.rst),
+[release notes](doc/release.rst)).
 
 ## Targets
 
