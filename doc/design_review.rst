@@ -340,9 +340,19 @@ routed release 1.1 database, was read against the requirements, the plan, the
 released RTL, interface and specification, and the sign-off tool's ECO rules.
 It was worked through ordinary operation, limits, mode changes and budgets.
 No flow or testbench was run for the review, and the cell counts in E3 are
-lower bounds worked out from the RTL. None of the covering runs below has
-been made yet. The ECO patch adds ``test=events`` to the copy of the
-testbench that ``make`` builds.
+lower bounds worked out from the RTL. The ECO patch adds ``test=events`` to
+the copy of the testbench that ``make`` builds.
+
+What has run so far: the copy's bench (12 runs, ``test=events`` among them)
+and the locked bench (11 runs) pass on the patched RTL (``make
+eco-bench-check``, E2, E4, E5). On the development run's placed ECO database
+(``runs/eco_stage.rst``), sign-off's ``equiv`` and ``rtl`` passed, with
+``hresp`` and the slave's state among the 52 changed endpoints that the ECO
+found by proof (E1), and ``frozen`` passed with 393 cells added against a
+cone of 830 cells (E3). The rest of the covering runs need a routed ECO
+database that sign-off passes, which does not exist yet: gatesim of both
+benches on the ECO netlist (E1, E4, E5) and ``goals`` with
+``nets_rerouted`` (E3).
 
 .. list-table::
    :header-rows: 1
