@@ -129,8 +129,9 @@ and 78 name a rerouted net or a new cell, for example::
 Most shorts are kept M1 and M2 wires of untouched nets that run across the
 footprint of a new cell, which the router did not move. On the base's DEF, 694
 nets have an M1 or M2 wire over one of the 393 new cells, and 494 of them were
-not among the rerouted nets; with them the stage would reroute about 1,270
-nets, within the 1,500 of the goal. Commit 207d365 adds those nets to the
+not among the rerouted nets. With them, the release build marked 1,076
+nets (301 more, since the nets that the patch removed or already rerouted
+drop out), within the 1,500 of the goal. Commit 207d365 adds those nets to the
 reroute (``eco/nets_over_cells.py``) and fails the stage on any short or any
 marker on a rerouted net or a new cell (``eco/check_markers.py``, which fails
 on this run's report and passes the start against itself). Before that

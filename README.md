@@ -95,7 +95,7 @@ stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 |---|---|---|---|
 | every release 1.1 goal | unchanged | not measured on a routed ECO database yet | ECO sign-off `goals` |
 | cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells | development run, sign-off `frozen` on the placed database |
-| nets rerouted | at most 1,500 | 775 marked on the development run, about 1,270 with the fix of 207d365 (estimate from the base's DEF) | `make eco-route` |
+| nets rerouted | at most 1,500 | 1,076 marked in the release build (775 of the patch and 301 that run over new cells) | `make eco-route` |
 | start cells moved | 0 | 0 | sign-off `frozen`, `make eco-route` |
 | SLVT share | at most 15.2% | not measured on the ECO database yet | `make own-checks-eco` |
 | function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs on the patched RTL, 11 of 11 locked runs on it | `make eco-bench-check` |
