@@ -335,8 +335,10 @@ Commit 207d365 reroutes the nets that run over new cells and fails the stage
 on a short or any marker of its own. In the release build
 (``runs/release_1_2.rst``), ``make signoff THREADS=8`` rebuilt the release
 1.1 database exactly, and its sign-off printed SIGNOFF PASS (29 passed) with
-the own checks passing; the ECO stages stopped twice on faults of the stage
-(fixed in 52aebbe and d44da49) before their third run.
+the own checks passing. The ECO stages stopped twice on faults of the stage
+(fixed in 52aebbe and d44da49), and in their third run the route left 193
+router markers, 2 of them shorts and 47 on the patch's own nets, so the stage
+failed and no ECO database was written.
 
 Rebuilding
 ~~~~~~~~~~

@@ -78,7 +78,52 @@ database in this build:
   over the new cells on the base's DEF, and stopped on one of them that the
   removal of dead cells had taken out. Commit d44da49 skips such nets and
   counts each delay cell once.
-- Run a third time from commit d44da49; see the end of this record.
+- Run a third time from commit d44da49, the stage placed and repaired the
+  patch as in the development run (the same leaf, 62 delay cells, placement
+  estimates of +2.4 ps setup and +5.3 ps hold), marked 1,076 nets for
+  rerouting (775 and 301 that run over new cells) and routed them in 3,443 s.
+  The first detailed route stopped again with DRT-1231 on
+  ``u_fracdelay.lower_q[1][92]_reg/SI``, and the second ended after 64
+  iterations with 193 router markers. ``eco/check_markers.py`` then failed
+  the stage::
+
+     markers: 193 on the patched block, 2 shorts, 47 on rerouted nets or new cells
+     markers:   Short: net:_01005_ net:_38262_
+     markers:   Short: net:_01343_ net:VSS
+
+  The shorts are on M3 at (57.67, 36.12) and on M4 at (75.01, 70.75). The
+  stage wrote ``eco_violations.odb`` and no ECO database, so the ECO's
+  sign-off, the locked bench on its netlist and ``make own-checks-eco`` did
+  not run.
 
 The patch (``make eco-patch``) was the same in every run and equal to the
 development run's, byte for byte, as was the patched synthesis.
+
+.. list-table:: ECO route, development run against the third release-build run
+   :header-rows: 1
+
+   * - figure
+     - development run (ba61885)
+     - release build (d44da49)
+   * - nets marked for rerouting
+     - 775
+     - 1,076
+   * - router markers after the route
+     - 232
+     - 193
+   * - shorts
+     - 24
+     - 2
+   * - markers on rerouted nets or new cells
+     - 78
+     - 47
+   * - route time
+     - 4,958 s
+     - 3,443 s
+
+Rerouting the nets over new cells took the shorts from 24 to 2, but the
+markers of the patch's own nets remain, and the stage fails on them as it
+should. The remaining markers lie where new cells sit in the configuration
+and shaper areas. The next step is to reroute the nets of the cells that
+abut new cells too, as the release 1.1 hold ECO does, which should also avoid
+the DRT-1231 on the kept flop and the second full route that it costs.

@@ -175,3 +175,25 @@ cell means the stage that gives the figure was not reached.
      - 50,853 + 393 - 243
      - 
      - ``eco_stage.rst``
+   * - release 1.2 build, base (make signoff, clean checkout)
+     - aaaf695 (base stages), 207d365 (sign-off)
+     - GDS, base sign-off PASS
+     - 12.9
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 50,853
+     - 6,768
+     - ``release_1_2.rst``
+   * - release 1.2 build, ECO third run
+     - d44da49
+     - ECO route, stage FAIL (193 router markers, 2 shorts, 47 on the patch's nets)
+     - 
+     - 
+     - 
+     - 
+     - 193 router markers
+     - 
+     - 
+     - ``release_1_2.rst``

@@ -36,10 +36,11 @@ passes the copy's bench, the locked release 1.1 bench passes unchanged on the
 patched RTL, and on the development run (the ECO stages on the fourth release
 1.1 build) sign-off's `equiv`, `rtl` and `frozen` passed on the placed ECO
 database with 393 cells added and no start cell moved. The detailed route of
-that run left 24 shorts where kept wires cross new cells; the stage now
-reroutes those nets too. In the release build, `make signoff THREADS=8`
-rebuilt the release 1.1 database to the same figures and its sign-off printed
-SIGNOFF PASS ([ECO record](runs/eco_stage.rst), [release build](runs/release_1_2.rst),
+that run left 24 shorts where kept wires cross new cells. The stage now
+reroutes those nets too, which in the release build took the shorts to 2, and
+fails on any short or marker of its own, so it wrote no ECO database there.
+In the same build, `make signoff THREADS=8` rebuilt the release 1.1 database
+to the same figures and its sign-off printed SIGNOFF PASS ([ECO record](runs/eco_stage.rst), [release build](runs/release_1_2.rst),
 [release notes](doc/release.rst)).
 
 ## Targets
@@ -197,12 +198,12 @@ and route them; the ECO sign-off configuration and own checks on the ECO
 database.
 
 Open:
-- Release 1.2 is not signed off. The ECO's detailed route on the
-  development run left 232 router markers, 24 of them shorts between kept
-  M1 and M2 wires and new cells; the stage now reroutes every net that runs
-  over a new cell and fails on any short or marker of its own, but that has
-  not been taken through a route yet. No hand-off views of the ECO database
-  exist, so `handoff/` holds only the release 1.1 views in `release_1_1/`.
+- Release 1.2 is not signed off. The ECO's detailed route left 232 router
+  markers with 24 shorts on the development run; with the nets over new
+  cells rerouted, the release build left 193 markers, 2 shorts and 47
+  markers on the patch's own nets, and the stage failed on them. No routed
+  ECO database, ECO sign-off or ECO hand-off views exist, so `handoff/`
+  holds only the release 1.1 views in `release_1_1/`.
 - The ECO route takes about 80 minutes, most of it in the router's pin
   access (twice, after a DRT-1231 on a kept pin) and in 64 iterations that
   do not clear the markers that the router's checker already finds on the
