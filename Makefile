@@ -203,13 +203,14 @@ $(HANDOFF_BUILD)/%.v.gz: $(HANDOFF_BUILD)/%.v
 # Functional ECO: the EVENTS register on the routed release 1.1 block
 # eco/events.patch applies to a copy of the sources in build/eco/src, which the frozen synthesis script maps from
 # there as it maps the base. The ECO stages start from the base's final database and write build/eco/flow.
-.PHONY: eco-source eco-synth eco-patch eco-route eco-final eco-gds eco-image eco-handoff-views eco-handoff
+.PHONY: eco-source eco-synth eco-patch eco-place eco-route eco-final eco-gds eco-image eco-handoff-views eco-handoff
 
 ECO_ENV := env ECO_DIR=$(ECO_FLOW) ECO_PATCH=$(ECO_FLOW)/patch.json
 
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_SOURCE)/build/flow/1_synth.v
 eco-patch: $(ECO_FLOW)/patch.json
+eco-place: $(ECO_FLOW)/eco_placed.odb
 eco-route: $(ECO_FLOW)/eco_routed.odb
 eco-final: $(ECO_FLOW)/6_final.odb
 eco-gds: $(ECO_FLOW)/6_final.gds
@@ -246,10 +247,15 @@ $(ECO_FLOW)/patch.json: eco/eco_patch.py $(ECO_PATCH) $(FLOW)/6_final.odb $(ECO_
 	  $$(echo 'source flow/settings.tcl; puts [concat [kit_libs SS] [driver_libs SS] $$macro_libs]' | tclsh))
 	@test -s $@
 
-# Insert, place and route the patch on the base
-$(ECO_FLOW)/eco_routed.odb: eco/eco_apply.tcl eco/check_markers.py eco/nets_over_cells.py $(SETTINGS) \
-  $(CONSTRAINTS) $(ECO_FLOW)/patch.json $(FLOW)/6_final.odb
-	$(call eco_stage,3_route,$(ECO_ENV) $(OPENROAD) eco/eco_apply.tcl)
+# Insert, place and repair the patch on the base
+$(ECO_FLOW)/eco_placed.odb: eco/eco_place.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_FLOW)/patch.json $(FLOW)/6_final.odb
+	$(call eco_stage,3_place,$(ECO_ENV) $(OPENROAD) eco/eco_place.tcl)
+	@test -s $@
+
+# Route the touched nets
+$(ECO_FLOW)/eco_routed.odb: eco/eco_route.tcl eco/check_markers.py eco/nets_over_cells.py $(SETTINGS) \
+  $(ECO_FLOW)/eco_placed.odb
+	$(call eco_stage,3_route,$(ECO_ENV) $(OPENROAD) eco/eco_route.tcl)
 	@test -s $@
 
 # Write the final views, trace the chains and time the patched block

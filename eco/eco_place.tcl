@@ -1,4 +1,4 @@
-# margao_etm functional ECO on the routed block
+# margao_etm functional ECO on the routed block: insert, place and repair the patch
 
 source flow/settings.tcl
 set eco_dir $::env(ECO_DIR)
@@ -82,14 +82,6 @@ foreach inst [$block getInsts] {
 
 # Take out the fill
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Start incremental routing
-# The router's callbacks follow every cell and net change from here on, so it is started before any edit.
-global_route -start_incremental
 set touched {}
 
 proc net_of {name} {
@@ -464,86 +456,26 @@ foreach inst [$block getInsts] {
   }
 }
 report_checks -path_delay max -scenes ss -through [get_cells [dict keys $new_names]] -format end -group_path_count 5
-puts [format "eco: repair added %d cells; worst setup slack %.1f ps, worst hold slack %.1f ps on placement estimates" \
-  [llength $repaired] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: setup repair added %d cells and the hold rounds %d delay cells; worst setup slack %.1f ps, worst hold slack %.1f ps on placement estimates" \
+  [llength $repaired] $hold_added [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_db $eco_dir/eco_placed.odb
-puts "eco: wrote $eco_dir/eco_placed.odb"
-if {[info exists ::env(ECO_PLACE_ONLY)]} {
-  exit
-}
 
-# Add the nets that run over the new cells
-# A kept M1 or M2 wire across a new cell's footprint shorts to its pins and obstructions, and the router did not move
-# such wires on its own, so their nets are rerouted too. Nets that the removal of dead cells took out are skipped.
+# Record what changed for the route stage
+# The route stage reads the touched nets, the new cells with their boxes and the removed cells from these files.
 set box_file [open $eco_dir/new_cells.txt w]
 foreach inst $new_insts {
   set box [$inst getBBox]
   puts $box_file "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $box_file
-exec python3 eco/nets_over_cells.py $build_dir/6_final.def $eco_dir/new_cells.txt $eco_dir/nets_over_cells.txt >@ stdout
-set over 0
-foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n"] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {![dict exists $touched $name]} {
-    incr over
-  }
-  touch $net
-}
-puts "eco: $over more nets to reroute because they run over new cells"
-
-# Reroute the touched nets
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set net_file [open $eco_dir/rerouted_nets.txt w]
+set net_file [open $eco_dir/placed_nets.txt w]
 puts $net_file [join [lsort [dict keys $touched]] "\n"]
 close $net_file
-puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
-
-# Route in detail
-# Should a kept net stop the router with DRT-1231, the wires of every net on that pin's cell are destroyed and the
-# route is run again, at most four times.
-set route_start [clock seconds]
-set attempt 1
-while {[catch {tee -file $reports/eco_route_$attempt.log [list detailed_route \
-    -droute_end_iter $droute_end_iteration \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1]} message]} {
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $reports/eco_route_$attempt.log]]]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 4} {
-    eco_fail "detailed_route stopped in attempt $attempt: $message"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: pin $pin has no access point, net [$net getName] destroyed"
-      }
-    }
-  }
-  incr attempt
-}
-set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
-puts "eco: $violations markers after detailed routing in $attempt attempts, [expr {[clock seconds] - $route_start}] s"
-global_connect
-
-# Record what changed
-set record [open $eco_dir/eco_changes.txt w]
+set record [open $eco_dir/eco_placed_changes.txt w]
 puts $record "removed [llength $removed]"
 foreach entry $removed {
   puts $record "  [lindex $entry 0] [lindex $entry 1]"
@@ -552,17 +484,6 @@ puts $record "added [llength $new_insts]"
 foreach inst $new_insts {
   puts $record "  [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }
-puts $record "rerouted [dict size $touched]"
 close $record
-
-# Judge the markers
-# The router's checker also finds markers on the release 1.1 block, which sign-off's DRC deck passes (508 on the
-# fourth release 1.1 build), and the route does not clear them all. A short, or a marker on a rerouted net or a new
-# cell, fails the stage; the others are left to sign-off's drc check.
-if {[catch {exec python3 eco/check_markers.py $reports/eco_drc.rpt \
-    $eco_dir/rerouted_nets.txt $eco_dir/eco_changes.txt >@ stdout 2>@ stderr}]} {
-  write_db $eco_dir/eco_violations.odb
-  eco_fail "the router left markers of the patch, see $reports/eco_drc.rpt and $eco_dir/eco_violations.odb"
-}
-write_db $eco_dir/eco_routed.odb
-puts "eco: wrote $eco_dir/eco_routed.odb"
+write_db $eco_dir/eco_placed.odb
+puts "eco: wrote $eco_dir/eco_placed.odb, [dict size $touched] nets touched"
