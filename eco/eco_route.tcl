@@ -38,7 +38,7 @@ foreach name [split [string trim [read [open $eco_dir/placed_nets.txt]]] "\n"] {
 }
 set new_names {}
 foreach line [split [string trim [read [open $eco_dir/new_cells.txt]]] "\n"] {
-  set name [lindex $line 0]
+  set name [lindex [split $line " "] 0]
   if {[$block findInst $name] eq "NULL"} {
     eco_fail "new cell $name is not in $eco_dir/eco_placed.odb"
   }
