@@ -63,23 +63,24 @@ foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n
 }
 puts "eco: $over more nets to reroute because they run over new cells"
 
-# Route the touched nets globally
-# The incremental router takes a net as changed when one of its pins is disconnected and connected again, so each
-# touched net's first pin is; its wire is then destroyed and the router gives it new guides.
-global_route -start_incremental
+# Free the touched nets
+# The place stage gave the changed nets new guides; the nets over new cells keep theirs, since their pins stay.
 foreach net [dict values $touched] {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
+set unguided {}
+foreach net [dict values $touched] {
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  eco_fail "[llength $unguided] nets to reroute have no guides, among them [lrange $unguided 0 4]"
+}
+puts "eco: [dict size $touched] nets to reroute, each with its guides"
 
 proc write_record {} {
   global eco_dir touched
