@@ -82,15 +82,6 @@ foreach inst [$block getInsts] {
 
 # Take out the fill
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
-foreach {layer adjustment} $grt_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Start incremental routing
-# The router's callbacks follow every cell and net change from here on, so it is started before any edit. The
-# changed nets get new guides at the end of this stage, which the route stage's detailed router follows.
-global_route -start_incremental
 set touched {}
 
 proc net_of {name} {
@@ -494,6 +485,5 @@ foreach inst $new_insts {
   puts $record "  [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $record
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt -verbose
 write_db $eco_dir/eco_placed.odb
 puts "eco: wrote $eco_dir/eco_placed.odb, [dict size $touched] nets touched"

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
-set eco_route_rounds 3
+set eco_route_rounds 4
 file mkdir $reports
 set_thread_count $threads
 
@@ -63,24 +63,44 @@ foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n
 }
 puts "eco: $over more nets to reroute because they run over new cells"
 
-# Free the touched nets
-# The place stage gave the changed nets new guides; the nets over new cells keep theirs, since their pins stay.
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Route in a scratch session
+# The touched nets' wires are destroyed and the patched block is written as DEF. eco/scratch_route.py reads it, holds
+# every other net's wires as special shapes, routes the touched nets globally and in detail, and writes its DEF,
+# whose touched nets eco/splice_def.py splices back into the patched block. So no kept wire moves, and the
+# detailed router works on the touched nets alone.
+set route_dir $eco_dir/route
+file mkdir $route_dir
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+
+proc scratch_route {round} {
+  global block touched route_dir reports lefs threads min_signal_layer max_signal_layer min_clock_layer \
+    max_clock_layer grt_layer_adjustments droute_end_iteration
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set unguided {}
-foreach net [dict values $touched] {
-  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
+  set names [open $route_dir/touched_$round.txt w]
+  puts $names [join [lsort [dict keys $touched]] "\n"]
+  close $names
+  write_def $route_dir/patched_$round.def
+  set lef_file [open $route_dir/lefs.txt w]
+  puts $lef_file [join $lefs "\n"]
+  close $lef_file
+  set commands [open $route_dir/route_$round.tcl w]
+  puts $commands "set_thread_count $threads"
+  puts $commands "set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer"
+  foreach {layer adjustment} $grt_layer_adjustments {
+    puts $commands "set_global_routing_layer_adjustment $layer $adjustment"
   }
+  puts $commands "global_route -congestion_report_file $reports/eco_congestion_$round.rpt -verbose"
+  puts $commands "detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_drc_$round.rpt -verbose 1"
+  close $commands
+  return [catch {exec openroad -python -no_init -exit eco/scratch_route.py $route_dir/lefs.txt \
+    $route_dir/patched_$round.def $route_dir/touched_$round.txt $route_dir/route_$round.tcl \
+    $route_dir/routed_$round.def > $reports/eco_route_$round.log 2>@1}]
 }
-if {[llength $unguided]} {
-  eco_fail "[llength $unguided] nets to reroute have no guides, among them [lrange $unguided 0 4]"
-}
-puts "eco: [dict size $touched] nets to reroute, each with its guides"
 
 proc write_record {} {
   global eco_dir touched
@@ -93,41 +113,10 @@ proc write_record {} {
   close $record
 }
 
-# Route in detail
-# Should a kept net stop the router with DRT-1231, the wires of every net on that pin's cell are destroyed and the
-# route is run again, at most four times in a round.
-set attempt 0
-proc route_detailed {} {
-  global attempt reports droute_end_iteration block
-  set tries 0
-  while {[catch {tee -file $reports/eco_route_[incr attempt].log [list detailed_route \
-      -droute_end_iter $droute_end_iteration \
-      -output_drc $reports/eco_drc.rpt \
-      -verbose 1]} message]} {
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
-      [read [open $reports/eco_route_$attempt.log]]]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr tries] > 4} {
-      eco_fail "detailed_route stopped in attempt $attempt: $message"
-    }
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          touch $net
-          puts "eco: pin $pin has no access point, net [$net getName] destroyed"
-        }
-      }
-    }
-  }
-}
-
 # Free the nets around the patch's own markers
-# The router does not mend a marker between a rerouted net and a kept wire, nor one whose cell keeps another pin's
-# old access, once its first iterations are over. Each such marker's nets, and the signal nets of every cell within
-# the margin of its box, have their wires destroyed for the next round, the margin growing by round. Clock nets and nets
-# of over 40 pins are freed only when the marker names them.
+# Each marker that a round leaves on a touched net or a new cell sends its nets, and the signal nets of every cell
+# within the margin of its box, to the next round, so that the wires held there are routed afresh too; the margin
+# grows by round. Clock nets and nets of over 40 pins join only when the marker names them.
 proc free_marker_nets {boxes margin} {
   global block dbu
   set freed {}
@@ -170,31 +159,75 @@ proc free_marker_nets {boxes margin} {
   return [dict size $freed]
 }
 
-# Judge the markers
-# The router's checker also finds markers on the release 1.1 block, which sign-off's DRC deck passes (508 on the
-# fourth release 1.1 build), and the route does not clear them all. A short, or a marker on a rerouted net or a new
-# cell, fails the stage; the others are left to sign-off's drc check.
+# Judge the markers and route again
+# A short, or a marker on a rerouted net or a new cell, sends its nets and its neighbours' back for another round. A
+# DRT-1231 (a pin without an access point) sends every net of that pin's cell. Markers between held wires alone are
+# the release 1.1 block's, which sign-off's DRC deck passes, and are left to it.
 set route_start [clock seconds]
 for {set round 1} {1} {incr round} {
-  route_detailed
-  write_record
-  set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
-  puts "eco: round $round, $violations markers after detailed routing, attempt $attempt,\
-    [expr {[clock seconds] - $route_start}] s, [dict size $touched] nets rerouted"
-  file copy -force $reports/eco_drc.rpt $reports/eco_drc_$round.rpt
-  if {![catch {exec python3 eco/check_markers.py $reports/eco_drc.rpt $eco_dir/rerouted_nets.txt \
-      $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
-    break
+  set status [scratch_route $round]
+  set log [read [open $reports/eco_route_$round.log]]
+  foreach line [split $log "\n"] {
+    if {[string match "scratch:*" $line]} {
+      puts "eco: round $round, [string range $line 9 end]"
+    }
+  }
+  if {$status} {
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      eco_fail "the scratch route of round $round failed, see $reports/eco_route_$round.log"
+    }
+    set freed 0
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        eco_fail "DRT-1231 names $pin, whose cell is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          touch $net
+          incr freed
+        }
+      }
+      puts "eco: round $round, pin $pin has no access point"
+    }
+    set markers_found 0
+  } else {
+    set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]
+    write_record
+    puts "eco: round $round, $violations markers after [expr {[clock seconds] - $route_start}] s,\
+      [dict size $touched] nets rerouted"
+    if {![catch {exec python3 eco/check_markers.py $reports/eco_drc_$round.rpt $eco_dir/rerouted_nets.txt \
+        $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
+      break
+    }
+    set margin [expr {0.3 * $round}]
+    set freed [free_marker_nets $reports/eco_markers_$round.txt $margin]
   }
   if {$round >= $eco_route_rounds} {
-    write_db $eco_dir/eco_violations.odb
-    eco_fail "the router left markers of the patch after $round rounds, see $reports/eco_drc.rpt and\
-      $eco_dir/eco_violations.odb"
+    eco_fail "the route left markers of the patch after $round rounds, see $reports/eco_drc_$round.rpt"
   }
-  set margin [expr {0.3 * $round}]
-  set freed [free_marker_nets $reports/eco_markers_$round.txt $margin]
-  puts "eco: round $round left markers of the patch; $freed nets within $margin um of them freed for round [expr {$round + 1}]"
+  puts "eco: round $round, $freed more nets for round [expr {$round + 1}]"
 }
-global_connect
-write_db $eco_dir/eco_routed.odb
-puts "eco: wrote $eco_dir/eco_routed.odb"
+file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
+
+# Splice the routed nets into the patched block and read it back
+exec python3 eco/splice_def.py $route_dir/patched_$round.def $route_dir/routed_$round.def \
+  $route_dir/touched_$round.txt $route_dir/spliced.def >@ stdout
+# Every kept wire and every touched net of two or more pins must come back with a wire.
+set held_wires 0
+set multi_pin 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    incr held_wires
+  } elseif {[dict exists $touched [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr multi_pin
+  }
+}
+exec env ECO_SPLICED=$route_dir/spliced.def ECO_ROUTED=$eco_dir/eco_routed.odb \
+  ECO_WIRED="[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
+  openroad -no_init -exit eco/eco_read_routed.tcl >@ stdout 2>@ stderr
+puts "eco: wrote $eco_dir/eco_routed.odb, [dict size $touched] nets rerouted in $round rounds,\
+  [expr {[clock seconds] - $route_start}] s"
