@@ -227,7 +227,7 @@ foreach net [$block getNets] {
   }
 }
 exec env ECO_SPLICED=$route_dir/spliced.def ECO_ROUTED=$eco_dir/eco_routed.odb \
-  ECO_WIRED="[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
+  "ECO_WIRED=[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
   openroad -no_init -exit eco/eco_read_routed.tcl >@ stdout 2>@ stderr
 puts "eco: wrote $eco_dir/eco_routed.odb, [dict size $touched] nets rerouted in $round rounds,\
   [expr {[clock seconds] - $route_start}] s"
