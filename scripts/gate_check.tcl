@@ -73,7 +73,14 @@ if {[catch {exec verilator --version} version]} {
 puts "gate-check: building the bench with ETM_GATE_CHECK on $rtl_dir/ ([llength $sources] files, $version)"
 set build_seconds 900
 set start [clock seconds]
-set build [list timeout $build_seconds verilator --binary --timing --timescale 1ns/1ps \
+# the bench's include folders, as the design list gives them (the ECO copy's root among them)
+set includes {}
+if {[dict exists $design bench inc]} {
+  foreach folder [dict get $design bench inc] {
+    lappend includes -I$folder
+  }
+}
+set build [list timeout $build_seconds verilator --binary --timing --timescale 1ns/1ps {*}$includes \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique -j 4 --Mdir $work_dir/obj --top-module [dict get $design bench top] -o bench \
   +define+ETM_GATE_CHECK {*}$sources]
@@ -99,14 +106,16 @@ set sram_ports {
 
 # Run every plusargs entry
 # A BENCH FAIL ends the run with status 0, so the verdict is read from the log alone.
-# The bench reads its vectors from tests/cases by default, so a design description with another vector folder names each file.
+# The bench reads its vectors from tests/cases by default, so a design description with another vector folder names each
+# file, unless its entry names it already (as the ECO copy's entries do).
 set run_seconds 120
 set failed 0
 foreach entry $entries {
-  set name [string map {+ "" " " ,} $entry]
+  regsub { \+vec=\S+} $entry "" label
+  set name [string map {+ "" " " , / _} $label]
   set log $work_dir/logs/$name.log
   set arguments $entry
-  if {$data_dir ne "tests/cases"} {
+  if {$data_dir ne "tests/cases" && ![string match *+vec=* $entry]} {
     if {![regexp {\+case=(\S+)} $entry -> case] && ![regexp {\+test=(\S+)} $entry -> case]} {
       set case workload
     }
