@@ -1,10 +1,12 @@
 # margao_etm ECO: read the spliced DEF of the routed patch into a database
 #
-# env ECO_SPLICED=SPLICED.def ECO_ROUTED=OUT.odb ECO_WIRED="LEAST MOST" openroad -no_init -exit eco/eco_read_routed.tcl
+# env ECO_SPLICED=SPLICED.def ECO_ROUTED=OUT.odb ECO_WIRED="LEAST MOST" ECO_CHECK_BOX="XL YL XH YH" \
+#   ECO_CHECK_REPORT=REPORT openroad -no_init -exit eco/eco_read_routed.tcl
 #
 # The DEF carries the placement, the kept wires and the rerouted nets. The supply connections are those of the
 # power grid script. The number of nets with wires must lie between the route stage's count of kept wires and
-# touched nets of two pins or more, and that of kept wires and all touched nets.
+# touched nets of two pins or more, and that of kept wires and all touched nets. The router's checker then writes its
+# markers inside the box (database units) to the report.
 
 source flow/settings.tcl
 set spliced $::env(ECO_SPLICED)
@@ -31,3 +33,8 @@ if {$count < $least || $count > $most} {
 }
 write_db $out
 puts "eco: read $spliced, $count nets with wires, wrote $out"
+set_thread_count $threads
+set start [clock seconds]
+drt::check_drc -box $::env(ECO_CHECK_BOX) -output_file $::env(ECO_CHECK_REPORT) -marker_name eco
+puts "eco: checked the box $::env(ECO_CHECK_BOX) in [expr {[clock seconds] - $start}] s,\
+  [[$block findMarkerCategory eco] getMarkerCount] markers"

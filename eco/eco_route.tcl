@@ -116,7 +116,8 @@ proc write_record {} {
 # Free the nets around the patch's own markers
 # Each marker that a round leaves on a touched net or a new cell sends its nets, and the signal nets of every cell
 # within the margin of its box, to the next round, so that the wires held there are routed afresh too; the margin
-# grows by round. Clock nets and nets of over 40 pins join only when the marker names them.
+# grows by round; after the first round only the nets that a marker names join. Clock nets and nets of over 40 pins
+# join only when the marker names them.
 proc free_marker_nets {boxes margin} {
   global block dbu
   set freed {}
@@ -129,7 +130,7 @@ proc free_marker_nets {boxes margin} {
     set yl [expr {int(($y0 - $margin) * $dbu)}]
     set xh [expr {int(($x1 + $margin) * $dbu)}]
     set yh [expr {int(($y1 + $margin) * $dbu)}]
-    foreach inst [$block getInsts] {
+    foreach inst [expr {$margin < 0 ? {} : [$block getInsts]}] {
       set box [$inst getBBox]
       if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
       foreach iterm [$inst getITerms] {
@@ -159,12 +160,59 @@ proc free_marker_nets {boxes margin} {
   return [dict size $freed]
 }
 
+# Splice a round's routed nets into the patched block, read it back and check the patch's area
+# Every kept wire and every touched net of two or more pins must come back with a wire. The scratch router holds the
+# kept wires as special shapes, and does not hold its routes to their corner spacing, so the router's checker then
+# runs on the spliced block over the box of the new cells and the touched nets of at most 40 pins, 1 um wider.
+proc splice_round {round} {
+  global block touched route_dir reports eco_dir new_names
+  exec python3 eco/splice_def.py $route_dir/patched_$round.def $route_dir/routed_$round.def \
+    $route_dir/touched_$round.txt $route_dir/spliced_$round.def >@ stdout
+  set held_wires 0
+  set multi_pin 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      incr held_wires
+    } elseif {[dict exists $touched [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr multi_pin
+    }
+  }
+  set boxes {}
+  foreach name [dict keys $new_names] {
+    lappend boxes [[$block findInst $name] getBBox]
+  }
+  foreach net [dict values $touched] {
+    if {[llength [$net getITerms]] <= 40} {
+      lappend boxes [$net getTermBBox]
+    }
+  }
+  set xl 1e12
+  set yl 1e12
+  set xh -1e12
+  set yh -1e12
+  foreach box $boxes {
+    set xl [expr {min($xl, [$box xMin])}]
+    set yl [expr {min($yl, [$box yMin])}]
+    set xh [expr {max($xh, [$box xMax])}]
+    set yh [expr {max($yh, [$box yMax])}]
+  }
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  exec env ECO_SPLICED=$route_dir/spliced_$round.def ECO_ROUTED=$route_dir/routed_$round.odb \
+    "ECO_WIRED=[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
+    "ECO_CHECK_BOX=[expr {int($xl) - $margin}] [expr {int($yl) - $margin}] [expr {int($xh) + $margin}] [expr {int($yh) + $margin}]" \
+    ECO_CHECK_REPORT=$reports/eco_check_$round.rpt \
+    openroad -no_init -exit eco/eco_read_routed.tcl >@ stdout 2>@ stderr
+}
+
 # Judge the markers and route again
-# A short, or a marker on a rerouted net or a new cell, sends its nets and its neighbours' back for another round. A
-# DRT-1231 (a pin without an access point) sends every net of that pin's cell. Markers between held wires alone are
-# the release 1.1 block's, which sign-off's DRC deck passes, and are left to it.
+# A short, or a marker on a rerouted net or a new cell, in the scratch route or in the check of the spliced block,
+# sends its nets and its neighbours' back for another round. A DRT-1231 (a pin without an access point) sends every
+# net of that pin's cell. Markers between held wires alone are the release 1.1 block's, which sign-off's DRC deck
+# passes, and are left to it.
 set route_start [clock seconds]
 for {set round 1} {1} {incr round} {
+  set report $reports/eco_route_$round.log
   set status [scratch_route $round]
   set log [read [open $reports/eco_route_$round.log]]
   foreach line [split $log "\n"] {
@@ -192,42 +240,31 @@ for {set round 1} {1} {incr round} {
       }
       puts "eco: round $round, pin $pin has no access point"
     }
-    set markers_found 0
   } else {
     set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]
     write_record
-    puts "eco: round $round, $violations markers after [expr {[clock seconds] - $route_start}] s,\
+    puts "eco: round $round, $violations markers in the scratch route after [expr {[clock seconds] - $route_start}] s,\
       [dict size $touched] nets rerouted"
-    if {![catch {exec python3 eco/check_markers.py $reports/eco_drc_$round.rpt $eco_dir/rerouted_nets.txt \
+    set report $reports/eco_drc_$round.rpt
+    if {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
         $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
-      break
+      splice_round $round
+      set report $reports/eco_check_$round.rpt
+      if {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
+          $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
+        break
+      }
     }
-    set margin [expr {0.3 * $round}]
+    set margin [expr {$round == 1 ? -1 : 0.3 * ($round - 1)}]
     set freed [free_marker_nets $reports/eco_markers_$round.txt $margin]
   }
   if {$round >= $eco_route_rounds} {
-    eco_fail "the route left markers of the patch after $round rounds, see $reports/eco_drc_$round.rpt"
+    eco_fail "the route left markers of the patch after $round rounds, see $report"
   }
   puts "eco: round $round, $freed more nets for round [expr {$round + 1}]"
 }
 file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
-
-# Splice the routed nets into the patched block and read it back
-exec python3 eco/splice_def.py $route_dir/patched_$round.def $route_dir/routed_$round.def \
-  $route_dir/touched_$round.txt $route_dir/spliced.def >@ stdout
-# Every kept wire and every touched net of two or more pins must come back with a wire.
-set held_wires 0
-set multi_pin 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    incr held_wires
-  } elseif {[dict exists $touched [$net getName]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr multi_pin
-  }
-}
-exec env ECO_SPLICED=$route_dir/spliced.def ECO_ROUTED=$eco_dir/eco_routed.odb \
-  "ECO_WIRED=[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
-  openroad -no_init -exit eco/eco_read_routed.tcl >@ stdout 2>@ stderr
+file copy -force $reports/eco_check_$round.rpt $reports/eco_check.rpt
+file copy -force $route_dir/routed_$round.odb $eco_dir/eco_routed.odb
 puts "eco: wrote $eco_dir/eco_routed.odb, [dict size $touched] nets rerouted in $round rounds,\
   [expr {[clock seconds] - $route_start}] s"
