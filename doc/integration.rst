@@ -25,7 +25,9 @@ a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
 block and added no hold cell, because hold was met. The LEF, Liberty and SDC
 files in ``handoff/release_1_1/`` were rebuilt from that database. Release
 1.2, which adds the EVENTS register as an ECO on that database, is not signed
-off yet and has no views of its own.
+off: its ECO database fails sign-off's routing and drc checks
+(``runs/release_1_2.rst``), so ``handoff/`` holds no views of it. Where this
+guide gives a release 1.2 figure, it names that database.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.
@@ -352,6 +354,35 @@ opens every clock gate. ``scan_en`` selects the shift path.
      - ``clk``
      - 634 each
      - no
+   * - 6
+     - ``clk``
+     - 635
+     - yes
+   * - 7
+     - ``hclk``
+     - 119
+     - yes
+
+Release 1.2 adds the three EVENTS flip-flops and the six of the warm-up count
+that starts RANGE_CLIPPED to chain 2, after ``u_config.frame_q[0]_reg``. Chain 2 then holds
+643 flip-flops and gives its input inverted at ``scan_out[2]``, since it has
+an odd number of flops; the other chains are unchanged:
+
+.. list-table:: Chains of release 1.2 (release build's ECO database, ``build/eco/flow/reports/scan_chains.txt``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - ``scan_out`` inverted
+   * - 0, 1, 3, 4, 5
+     - ``clk``
+     - 634 each
+     - no
+   * - 2
+     - ``clk``
+     - 643
+     - yes
    * - 6
      - ``clk``
      - 635

@@ -310,10 +310,14 @@ What changes
 - ECO stages. ``make eco-synth`` maps the patched copy with the frozen
   script. ``make eco-patch`` finds the changed endpoints (simulation, then ABC
   proofs) and builds the patch back to proved taps on routed nets. ``make
-  eco-route`` inserts, places and repairs the new cells with every start cell
-  locked, stitches the new flops into chain 2 on an ungated configuration
-  leaf, and reroutes the touched nets. ``make eco-final`` writes the final
-  views and traces the chains, and ``make eco-gds`` the GDS.
+  eco-place`` inserts, places and repairs the new cells with every start cell
+  locked and stitches the new flops into chain 2 on an ungated configuration
+  leaf. ``make eco-route`` routes the touched nets in a scratch session in
+  which every other net's wires are held as fixed shapes, splices their
+  routing back, and checks the patch's area with the router's checker,
+  sending the nets of any marker of the patch to another round. ``make
+  eco-final`` writes the final views and traces the chains, and ``make
+  eco-gds`` the GDS.
 - Sign-off. ``signoff/margao_etm_eco.toml`` judges the ECO database with the
   same locked limits, the patched synthesis as ``files.synth``, a ``[frozen]``
   table with the release 1.1 database as start, and the release 1.2 goals.
@@ -326,19 +330,35 @@ What changes
 Where it stands
 ~~~~~~~~~~~~~~~
 
-The development run (``runs/eco_stage.rst``) took the ECO stages over the
-fourth release 1.1 build. The patch found 52 changed endpoints and 9 new
-registers and added 393 cells, and sign-off's ``equiv``, ``rtl`` and
-``frozen`` passed on its placed database. Its detailed route left 24 shorts
-between kept wires and new cells, so its routed database was not signed off.
-Commit 207d365 reroutes the nets that run over new cells and fails the stage
-on a short or any marker of its own. In the release build
+Release 1.2 is not signed off. The development run (``runs/eco_stage.rst``)
+took the ECO stages over the fourth release 1.1 build: 52 changed endpoints
+and 9 new registers, 393 cells added, and ``equiv``, ``rtl`` and ``frozen``
+passed on its placed database. In the release build
 (``runs/release_1_2.rst``), ``make signoff THREADS=8`` rebuilt the release
 1.1 database exactly, and its sign-off printed SIGNOFF PASS (29 passed) with
-the own checks passing. The ECO stages stopped twice on faults of the stage
-(fixed in 52aebbe and d44da49), and in their third run the route left 193
-router markers, 2 of them shorts and 47 on the patch's own nets, so the stage
-failed and no ECO database was written.
+the own checks passing, twice. The ECO's route went through three forms:
+
+- The incremental router on the whole block (third and fourth runs) left
+  179 to 193 markers, some of them shorts, that rerouting the nets around
+  them did not change.
+- A scratch session that holds every kept wire as a special shape and routes
+  only the 1,076 touched nets (fifth run, commits 48d0a60 and b7678d4)
+  routed them to 0 markers of its own in 961 s. On that database, sign-off
+  passed 27 checks, ``frozen``, ``equiv``, ``rtl``, ``gatesim``, ``power``,
+  ``slack`` and all 18 goals among them, and the locked release 1.1 bench
+  passed on the ECO netlist. It failed ``routing`` (103 corner-spacing and
+  end-of-line markers between rerouted nets and kept wires, which the
+  scratch router does not see) and ``drc`` (23 corner-to-corner markers in
+  the windows drawn).
+- Checking each round with the router's checker and rerouting the nets of its
+  markers (sixth run, commit 672f814) went from 132 to 108 such markers in two
+  rounds, with new ones against other kept wires, and would spend the 1,500
+  rerouted nets of the goal first. The route stage of commit 672f814 on does
+  this for up to four rounds and fails if markers of the patch remain; it
+  has been run for two.
+
+The ECO's views are built by ``make eco-handoff-views`` but are not in
+``handoff/``, since their database is not signed off.
 
 Rebuilding
 ~~~~~~~~~~
@@ -353,7 +373,10 @@ Every release rebuilds from a clean checkout with an empty ``build/``:
 
 The third rebuilds the release 1.1 database with its own sign-off and own
 checks, then the ECO database with its sign-off, the locked bench on its
-netlist and ``make own-checks-eco``.
+netlist and ``make own-checks-eco``. Release 1.2 has no signed-off commit
+yet: its ECO stages fail while the route leaves markers of the patch (see
+Where it stands), and the ECO database of the fifth run is rebuilt by the
+route stage of commit b7678d4.
 
 Contents
 --------

@@ -80,7 +80,8 @@ patched netlist, so the taps saved 499 of them.
 Insertion, placement and repair
 -------------------------------
 
-``eco/eco_apply.tcl`` rewires the 52 endpoints (a port through its output
+``eco/eco_apply.tcl`` (split since commit 959cecb into ``eco/eco_place.tcl``
+and ``eco/eco_route.tcl``) rewires the 52 endpoints (a port through its output
 buffer), and removes the 243 cells that then drive nothing, among them the
 hold buffers of the old paths. It hangs the new registers on the ungated
 configuration leaf that arrives latest within 20 ps of the register mean

@@ -122,8 +122,111 @@ development run's, byte for byte, as was the patched synthesis.
      - 3,443 s
 
 Rerouting the nets over new cells took the shorts from 24 to 2, but the
-markers of the patch's own nets remain, and the stage fails on them as it
-should. The remaining markers lie where new cells sit in the configuration
-and shaper areas. The next step is to reroute the nets of the cells that
-abut new cells too, as the release 1.1 hold ECO does, which should also avoid
-the DRT-1231 on the kept flop and the second full route that it costs.
+markers of the patch's own nets remained, and the stage failed on them as it
+should.
+
+Fourth run: rounds of the incremental router
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 959cecb split the stage into a place stage (``eco/eco_place.tcl``,
+which writes ``eco_placed.odb``) and a route stage (``eco/eco_route.tcl``),
+and let the route stage free the nets at each of the patch's markers, and
+those of the cells within a margin of it, for another round. Run from commit
+d582b54 (which keeps the incremental global route in the place stage), the
+place stage took 142 s and gave the same patch, placement and repair. The
+route stage's first round ran the router twice (DRT-1231 on the same kept
+flop) and ended after 3,564 s with 179 markers, 3 of them shorts and 33 on
+the patch's nets. Its second round freed 237 more nets and ended with the
+same 179 markers, the same shorts among them, and the run was stopped there.
+In both rounds the markers stopped falling after the fourth iteration, and
+the router's later iterations did no work (0 s each): rerouting the nets at a
+marker, with the wires around them kept, gave the same route again.
+
+Fifth run: routing in a scratch session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 48d0a60 routes the touched nets in a scratch session instead
+(``eco/scratch_route.py``). The route stage destroys the touched nets' wires
+and writes the patched block as DEF; the scratch session reads it, makes every
+other routed net special with its wire shapes as special wires (50,215 nets,
+792,400 shapes), so that the router holds them as fixed shapes, and routes
+the 1,076 touched nets globally and in detail. ``eco/splice_def.py`` puts
+their routing into the patched block's DEF, and ``eco/eco_read_routed.tcl``
+reads that into ``eco_routed.odb`` and checks that every kept wire and
+touched net came back with a wire (51,291 nets). No kept wire can move, so
+the route changes only the touched nets.
+
+In the release build, ``make signoff THREADS=8`` at commit 48d0a60 ran the
+place stage (238 s, with the base's sign-off beside it) and the route stage.
+The scratch route's global route had no overflow, and its detailed route
+went from 978 markers after the first iteration to 0 after the fifth::
+
+   eco: round 1, 0 markers after 961 s, 1076 nets rerouted
+   markers: 0 on the patched block, 0 shorts, 0 on rerouted nets or new cells
+   markers: PASS
+   splice: 1076 routed nets spliced into 51301 nets, written to build/eco/flow/route/spliced.def
+
+DRT-1231 did not occur. The stage then stopped on its own fault: the read step
+got its expected count of wired nets as two arguments instead of one. Commit
+b7678d4 mends that; the read step was run by hand with that commit's script
+on the stage's ``spliced.def`` (the same input, 51,291 nets with wires), and
+``make eco-gds eco-image eco-handoff-views THREADS=8`` went on from the
+routed database, since ``make signoff`` had stopped its ECO part with the
+stage. The final stage traced chain 2 at 643 flops and timed the patched
+block on its extracted parasitics at +12.7 ps of setup slack at SS and
++3.6 ps of hold slack at FF. The three EVENTS flops are clocked at 307.1 to
+307.3 ps at SS against a register mean of 295.4 ps.
+
+The base's sign-off in the same ``make signoff`` printed SIGNOFF PASS again
+(29 passed, the same figures), and ``make own-checks`` ended with exit 0.
+Then ``signoff run signoff/margao_etm_eco.toml --record`` ran on the ECO
+database (commit b7678d4, before the views had been committed)::
+
+   SIGNOFF FAIL margao_etm_eco (not signed off): 27 passed; failed: routing, drc, rebuilt; not applicable: antenna, levels, faults, record
+
+- ``rebuilt`` failed because the ECO's views were not committed. They were
+  built (``make eco-handoff-views``); since the database fails sign-off,
+  ``handoff/`` does not take them.
+- ``routing`` failed on 103 router markers, all between a rerouted net and a
+  kept wire: corner spacing on M2 (34), M3 (64) and M4 (2), and 3 end-of-line
+  keep-outs on M2. ``drc`` failed on 6 M2.S.6 and 17 M3.S.6 markers (corner
+  to corner spacing of 20 nm), in the 36 windows of 153 that the deck drew.
+  The scratch router holds the kept wires as special shapes, and does not
+  hold its routes to their corner spacing, so its own 0 markers missed them.
+- Every other check passed, ``frozen`` (393 cells added, 243 removed, none
+  moved, 1,308 nets rerouted), ``equiv``, ``rtl``, ``gatesim`` (24 runs of
+  the copy's bench on the ECO netlist), ``bench``, ``coverage``, ``mutants``,
+  ``power``, ``ir``, ``slack``, ``clocks`` and ``goals`` (18 of 18) among
+  them.
+- The locked release 1.1 bench on the ECO netlist (``--only
+  design,gatesim`` with the locked design list) passed 22 of 22 items.
+
+Sixth run: rounds with the router's checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 672f814's route stage splices each round's routing into the patched
+block, reads it back and runs the router's checker (``drt::check_drc``) over
+the box of the new cells and the touched nets of at most 40 pins (115 to
+172 s, 28 GB); the nets of each marker of the patch go to the next round.
+Run by hand on the release build's placed patch:
+
+.. list-table:: Route rounds with the router's checker
+   :header-rows: 1
+
+   * - round
+     - nets rerouted
+     - scratch route
+     - markers of the patch in the check
+   * - 1
+     - 1,076
+     - 736 s, 0 markers
+     - 132 (100 corner spacing)
+   * - 2
+     - 1,168
+     - about 750 s, 0 markers
+     - 108 (72 corner spacing)
+
+Each round clears the markers of the nets that it frees and makes new ones
+against other kept wires, and with the 232 nets that sign-off also counts as
+rerouted, the 1,500 of the goal would be spent in about three more rounds, so
+the run was stopped after the second.

@@ -197,3 +197,36 @@ cell means the stage that gives the figure was not reached.
      - 
      - 
      - ``release_1_2.rst``
+   * - release 1.2 build, ECO fourth run (incremental router in rounds)
+     - d582b54
+     - ECO route, two rounds, stopped (179 router markers, 3 shorts)
+     - 
+     - 
+     - 
+     - 
+     - 179 router markers
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 build, ECO fifth run (scratch route) and ECO sign-off
+     - 48d0a60 (route), b7678d4 (read step, sign-off)
+     - GDS; ECO sign-off FAIL on routing, drc, rebuilt (27 passed)
+     - 12.7
+     - 0
+     - 3.6
+     - 0
+     - 103 router markers, 23 deck markers
+     - 51,003
+     - 6,783.8
+     - ``release_1_2.rst``
+   * - release 1.2 build, ECO sixth run (rounds with the router's checker)
+     - 672f814 (route stage, run by hand)
+     - ECO route, two rounds, stopped (108 markers of the patch)
+     - 
+     - 
+     - 
+     - 
+     - 108 markers of the patch
+     - 
+     - 
+     - ``release_1_2.rst``

@@ -32,15 +32,20 @@ Release 1.2 adds the EVENTS register (offset 0x020: SATURATED,
 SLEW_LIMITED and RANGE_CLIPPED, write 1 to clear) as a functional ECO on the
 routed release 1.1 database, with the release 1.1 RTL, constraints and flow
 left as they are. It is **not signed off**. The patch (`eco/events.patch`)
-passes the copy's bench, the locked release 1.1 bench passes unchanged on the
-patched RTL, and on the development run (the ECO stages on the fourth release
-1.1 build) sign-off's `equiv`, `rtl` and `frozen` passed on the placed ECO
-database with 393 cells added and no start cell moved. The detailed route of
-that run left 24 shorts where kept wires cross new cells. The stage now
-reroutes those nets too, which in the release build took the shorts to 2, and
-fails on any short or marker of its own, so it wrote no ECO database there.
-In the same build, `make signoff THREADS=8` rebuilt the release 1.1 database
-to the same figures and its sign-off printed SIGNOFF PASS ([ECO record](runs/eco_stage.rst), [release build](runs/release_1_2.rst),
+passes the copy's bench, and the locked release 1.1 bench passes unchanged on
+the patched RTL. In the release build ([record](runs/release_1_2.rst)),
+`make signoff THREADS=8` rebuilt the release 1.1 database to the same figures
+and its sign-off printed SIGNOFF PASS. The ECO stages then placed 393 cells
+with no start cell moved and routed the 1,076 touched nets in a scratch
+session that holds every other wire (commits 48d0a60 and b7678d4). On that
+ECO database, sign-off passed 27 checks, among them `frozen`, `equiv`,
+`rtl`, `gatesim`, `power`, `slack` and all 18 goals, and the locked bench
+passed on its netlist, but `routing` and `drc` failed on corner-spacing
+markers between rerouted nets and kept wires (103 router markers, 23 deck
+markers in the windows drawn), which the scratch router does not see. The
+route stage now checks each round with the router's checker and reroutes the
+nets of such markers; two rounds took them from 132 to 108, not to zero. The
+ECO's views are therefore not in `handoff/` ([ECO development record](runs/eco_stage.rst),
 [release notes](doc/release.rst)).
 
 ## Targets
@@ -92,15 +97,24 @@ stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 
 ### Release 1.2 targets
 
+Measured on the release build's ECO database (fifth ECO run, route stage of
+commit 48d0a60 with the read step of b7678d4; `signoff run
+signoff/margao_etm_eco.toml --record` and `make own-checks-eco`,
+[record](runs/release_1_2.rst)). That database is not signed off: sign-off's
+`routing` and `drc` failed on it.
+
 | target | required | measured | run |
 |---|---|---|---|
-| every release 1.1 goal | unchanged | not measured on a routed ECO database yet | ECO sign-off `goals` |
-| cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells | development run, sign-off `frozen` on the placed database |
-| nets rerouted | at most 1,500 | 1,076 marked in the release build (775 of the patch and 301 that run over new cells) | `make eco-route` |
-| start cells moved | 0 | 0 | sign-off `frozen`, `make eco-route` |
-| SLVT share | at most 15.2% | not measured on the ECO database yet | `make own-checks-eco` |
-| function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs on the patched RTL, 11 of 11 locked runs on it | `make eco-bench-check` |
-| equivalence | the routed block equals the patched synthesis | PASS on the placed development database | sign-off `equiv`, `rtl` |
+| power, SRAM, clock, leakage | at most 39.5, 11.5, 3.79, 0.654 mW | 38.16, 11.09, 3.57, 0.618 mW (release 1.1: 38.11, 11.09, 3.57, 0.616) | ECO sign-off `power`, `goals` |
+| insertion and skew at SS | at most 307 ps and 56 ps | 295.4 ps and 51.7 ps (release 1.1: 295.0 and 51.9) | ECO sign-off `clocks`, `goals` |
+| setup at SS, hold at FF | at least +10 ps, met | +12.7 ps, +3.6 ps (release 1.1: +12.9, +6.4) | ECO sign-off `slack`, `goals` |
+| cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells; 243 removed | ECO sign-off `frozen`, `goals` |
+| nets rerouted | at most 1,500 | 1,308 by sign-off's count (1,076 routed by the stage) | ECO sign-off `frozen`, `goals` |
+| start cells moved | 0 | 0 | ECO sign-off `frozen`, `make eco-place` |
+| SLVT share | at most 15.2% | 9.2% (4,684 of 51,003) | `make own-checks-eco` (`loop-vt-check`) |
+| function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs of the copy's bench and 11 of 11 locked runs on the patched RTL; both benches pass on the ECO netlist | `make eco-bench-check`, ECO sign-off `gatesim`, locked `gatesim` |
+| equivalence | the routed block equals the patched synthesis | PASS | ECO sign-off `equiv`, `rtl` |
+| routing and DRC | clean | **fail**: 103 router markers (corner spacing, end-of-line keep-out) and 23 deck markers, all between rerouted nets and kept wires | ECO sign-off `routing`, `drc` |
 
 ## Using it
 
@@ -140,11 +154,12 @@ and the final netlist, written to `runs/latency_alignment.rst`) and
 `gate-check` (the configuration and SRAM clock gates, with monitors bound
 into the bench). The own checks' log is `build/flow/logs/own_checks.log`, and
 the whole target takes about two hours for the base. `make signoff` then
-applies the ECO (`eco-source`, `eco-synth`, `eco-patch`, `eco-route`,
-`eco-final`, `eco-gds`, `eco-image`, `eco-handoff-views`, into `build/eco`),
-runs `signoff run signoff/margao_etm_eco.toml --record` on the ECO database,
-the locked bench on its netlist, and `make own-checks-eco`. The ECO route
-alone took about 80 minutes on the development run. Stage targets:
+applies the ECO (`eco-source`, `eco-synth`, `eco-patch`, `eco-place`,
+`eco-route`, `eco-final`, `eco-gds`, `eco-image`, `eco-handoff-views`, into
+`build/eco`), runs `signoff run signoff/margao_etm_eco.toml --record` on the
+ECO database, the locked bench on its netlist, and `make own-checks-eco`. A
+route round in the scratch session took 12 to 16 minutes in the release
+build, and its check with the router's checker 2 to 3 minutes. Stage targets:
 `synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route`, `eco`,
 `final`, `gds`. `make ir-map` draws sign-off's drop maps. `FD_TAPS` and
 `THREADS` (default 8) are make variables; the figures here were made at 8
@@ -194,20 +209,31 @@ release 1.1 database, and integration notes (`doc/release.rst`). For release
 1.2: EVENTS specified, patched into a copy of the RTL, model and bench, and
 tested there; ECO stages that find the changed endpoints by proof, copy the
 changed cones back to proved taps, place, repair and stitch the new cells,
-and route them; the ECO sign-off configuration and own checks on the ECO
-database.
+and route the touched nets in a scratch session; on the release build's ECO
+database every ECO sign-off check but `routing` and `drc` (and `rebuilt`,
+whose views are held back), every release 1.2 goal, the locked bench and the
+own checks (`make own-checks-eco`) pass.
 
 Open:
-- Release 1.2 is not signed off. The ECO's detailed route left 232 router
-  markers with 24 shorts on the development run; with the nets over new
-  cells rerouted, the release build left 193 markers, 2 shorts and 47
-  markers on the patch's own nets, and the stage failed on them. No routed
-  ECO database, ECO sign-off or ECO hand-off views exist, so `handoff/`
-  holds only the release 1.1 views in `release_1_1/`.
-- The ECO route takes about 80 minutes, most of it in the router's pin
-  access (twice, after a DRT-1231 on a kept pin) and in 64 iterations that
-  do not clear the markers that the router's checker already finds on the
-  release 1.1 database (508, which sign-off's DRC deck passes).
+- Release 1.2 is not signed off. On the release build's ECO database,
+  sign-off's `routing` (103 router markers: corner spacing on M2, M3 and M4,
+  and end-of-line keep-outs on M2) and `drc` (6 M2.S.6 and 17 M3.S.6 corner
+  markers in the 36 windows drawn) fail, all between rerouted nets and kept
+  wires. The scratch router holds kept wires as special shapes and does not
+  hold its routes to their corner spacing. Checking each round with the
+  router's checker and rerouting the nets at its markers took them from 132
+  to 108 in two rounds, which does not converge within the 1,500 rerouted
+  nets of the goal. Still to try: hold the kept wires near the patch as
+  routable nets of the scratch session, so that the router keeps corner
+  spacing to them. No ECO `--release` run, no ECO views in `handoff/`, and no
+  renewed `runs/release.txt` (it still holds the release 1.1 run).
+- The route stage of the landing commit (rounds with the router's checker,
+  up to four) has run for two rounds only, by hand on the release build's
+  placed patch; `make signoff` at the landing commit has not been run through
+  it, and it fails the ECO stages if markers of the patch remain.
+- The incremental router on the whole block (third and fourth ECO runs) left
+  179 to 193 markers that rerouting the nets around them did not change, and
+  its later iterations did no work.
 - The register insertion at SS is 295.0 ps, which meets the 307 ps goal of
   the specification. It is 9.1 ps above the 285.9 ps mean that the second
   release 1.1 build reached. The netlist with each array word under its own
