@@ -363,7 +363,12 @@ memory models, the model of ``ICGx2_ASAP7_75t_L``, the RTL files of
 entry of ``bench.plusargs`` in ``design.json`` at the ``clk`` period given
 there, so a new entry is picked up without a change to the check. Each run has 120 seconds and its log in
 ``build/gate_check/logs/``. The build takes about 65 seconds with 4 jobs, and
-each run about 1 second.
+each run about 1 second. The bench's include folders of the design list are
+passed to Verilator, and an entry that names its own vector file keeps it, so
+``make own-checks-eco`` runs the check on the ECO copy's twelve runs, events
+run included, whose test prints the same configuration counts. On the
+release build's copy all twelve passed; before the events test printed them,
+its run failed the check with "no configuration gate counts".
 
 A run passes only when all of the following hold:
 

@@ -200,6 +200,21 @@ database (commit b7678d4, before the views had been committed)::
   them.
 - The locked release 1.1 bench on the ECO netlist (``--only
   design,gatesim`` with the locked design list) passed 22 of 22 items.
+- ``make own-checks-eco`` (with the gate-check of commit dd56db3, run again
+  on the same database) ended with exit 0: the reset retiming check on the
+  patched synthesis, four-state reset simulation of the patched RTL and
+  synthesis, a pattern flushed through all eight chains of the ECO netlist
+  (chain 2 at 643 flops, ``scan_out[2]`` inverted; the others unchanged),
+  loop and Vt report (SLVT 4,684 of 51,003 cells, 9.2%), size (51,003 placed:
+  45,647 logic, 369 clock, 3,070 hold, 101 scan, 1,816 repair and port
+  buffers; utilization 60.1%), latency on the patched RTL and the ECO netlist
+  (12 rows each, envelope latency 32), and gate-check on the copy's 12 runs.
+  Its first run had stopped at gate-check, which could not build the copy's
+  bench (the events test's include) and then found no gate report in the
+  events run; commit dd56db3 mends both. The reports are
+  ``runs/loop_report_eco.rst`` and ``runs/latency_alignment_eco.rst``, whose
+  headers name the checkout's HEAD at that time (2ae7a7e), not the commits
+  that built the database.
 
 Sixth run: rounds with the router's checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
