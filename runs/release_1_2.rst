@@ -216,6 +216,12 @@ database (commit b7678d4, before the views had been committed)::
   headers name the checkout's HEAD at that time (2ae7a7e), not the commits
   that built the database.
 
+.. figure:: 6_final_eco.png
+
+   The fifth run's ECO database (``make eco-image``): the 393 new cells in
+   green, beside the configuration and AHB logic (top), the shaper (left of
+   centre) and the I/Q delay (right).
+
 Sixth run: rounds with the router's checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
