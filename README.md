@@ -39,10 +39,12 @@ and its sign-off printed SIGNOFF PASS. The ECO stages then placed 393 cells
 with no start cell moved and routed the 1,076 touched nets in a scratch
 session that holds every other wire (commits 48d0a60 and b7678d4). On that
 ECO database, sign-off passed 27 checks, among them `frozen`, `equiv`,
-`rtl`, `gatesim`, `power`, `slack` and all 18 goals, and the locked bench
-passed on its netlist, but `routing` and `drc` failed on corner-spacing
-markers between rerouted nets and kept wires (103 router markers, 23 deck
-markers in the windows drawn), which the scratch router does not see. The
+`rtl`, `gatesim`, `power`, `slack` and all 18 goals, the locked bench
+passed on its netlist and `make own-checks-eco` passed on it, but `routing`
+and `drc` failed on corner-spacing markers between rerouted nets and kept
+wires (103 router markers, 23 deck markers in the windows drawn), which the
+scratch router does not see, and `rebuilt` failed since its views are not
+committed. The
 route stage now checks each round with the router's checker and reroutes the
 nets of such markers; two rounds took them from 132 to 108, not to zero. The
 ECO's views are therefore not in `handoff/` ([ECO development record](runs/eco_stage.rst),
