@@ -194,7 +194,7 @@ database (commit b7678d4, before the views had been committed)::
   The scratch router holds the kept wires as special shapes, and does not
   hold its routes to their corner spacing, so its own 0 markers missed them.
 - Every other check passed, ``frozen`` (393 cells added, 243 removed, none
-  moved, 1,308 nets rerouted), ``equiv``, ``rtl``, ``gatesim`` (24 runs of
+  moved, 1,308 nets rerouted), ``equiv``, ``rtl``, ``gatesim`` (24 of 24 items,
   the copy's bench on the ECO netlist), ``bench``, ``coverage``, ``mutants``,
   ``power``, ``ir``, ``slack``, ``clocks`` and ``goals`` (18 of 18) among
   them.
