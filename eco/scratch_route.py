@@ -59,9 +59,10 @@ if len(routed) != len(touched):
     sys.exit(f"scratch: {len(missing)} touched nets are not in the DEF or are special, among them {missing[:5]}")
 
 # Route the touched nets
-# A Tcl error, DRT-1231 among them, ends the script with a non-zero exit, which the route stage reads.
+# A Tcl error, DRT-1231 among them, ends the script with exit 1, which the route stage reads. The error is caught in
+# Tcl, since evalTclString returns without raising when detailed_route stops with DRT-1231.
 for command in open(commands).read().strip().split("\n"):
     print(f"scratch: {command}", flush=True)
-    design.evalTclString(command)
+    design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ puts \"scratch: FAIL, $message\"; exit 1 }}")
 design.evalTclString(f"write_def {routed_def}")
 print(f"scratch: wrote {routed_def}")

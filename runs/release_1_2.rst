@@ -251,3 +251,20 @@ Each round clears the markers of the nets that it frees and makes new ones
 against other kept wires, and with the 232 nets that sign-off also counts as
 rerouted, the 1,500 of the goal would be spent in about three more rounds, so
 the run was stopped after the second.
+
+Trial: kept nets as routable nets without guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial script outside the flow read the sixth run's first patched DEF with
+every kept net left a regular routed net, gave guides (from a global route in
+the scratch session of special shapes) to the 1,076 touched nets only, and ran
+the detailed router. The router changed none of the 50,215 kept nets' wiring
+in the DEF that it wrote, and its markers fell from 1,421 after the first
+iteration to 240 after the second and 210 in the third, whose first
+iterations took 13 and 10 minutes (15 GB). In the third iteration it stopped
+with DRT-1231 on ``u_fracdelay.lower_q[1][92]_reg/SI``, the same kept flop
+as in the incremental runs, so the trial's route is unfinished and was not
+checked. The trial also showed that ``evalTclString`` returns without an
+error when the router stops so; commit 0c-series of ``eco/scratch_route.py``
+now catches the error in Tcl and exits 1, so that the route stage sees it.
+
