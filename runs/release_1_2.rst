@@ -265,6 +265,6 @@ iterations took 13 and 10 minutes (15 GB). In the third iteration it stopped
 with DRT-1231 on ``u_fracdelay.lower_q[1][92]_reg/SI``, the same kept flop
 as in the incremental runs, so the trial's route is unfinished and was not
 checked. The trial also showed that ``evalTclString`` returns without an
-error when the router stops so; commit 0c-series of ``eco/scratch_route.py``
+error when the router stops so; commit 27168ea's ``eco/scratch_route.py``
 now catches the error in Tcl and exits 1, so that the route stage sees it.
 
