@@ -225,9 +225,11 @@ Open:
   hold its routes to their corner spacing. Checking each round with the
   router's checker and rerouting the nets at its markers took them from 132
   to 108 in two rounds, which does not converge within the 1,500 rerouted
-  nets of the goal. Still to try: hold the kept wires near the patch as
-  routable nets of the scratch session, so that the router keeps corner
-  spacing to them. No ECO `--release` run, no ECO views in `handoff/`, and no
+  nets of the goal. A trial that left the kept nets routable but without
+  guides changed none of their wiring and was down to 210 markers in its
+  third iteration when DRT-1231 on a kept flop stopped it, so its route was
+  not checked; freeing that flop's nets and running it through is the next
+  step (`runs/release_1_2.rst`). No ECO `--release` run, no ECO views in `handoff/`, and no
   renewed `runs/release.txt` (it still holds the release 1.1 run).
 - The route stage of the landing commit (rounds with the router's checker,
   up to four) has run for two rounds only, by hand on the release build's
