@@ -253,7 +253,7 @@ $(ECO_FLOW)/eco_placed.odb: eco/eco_place.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_F
 	@test -s $@
 
 # Route the touched nets
-$(ECO_FLOW)/eco_routed.odb: eco/eco_route.tcl eco/scratch_route.py eco/splice_def.py eco/eco_read_routed.tcl \
+$(ECO_FLOW)/eco_routed.odb: eco/eco_route.tcl eco/scratch_route.py eco/cleanup_route.py eco/splice_def.py eco/eco_read_routed.tcl \
   eco/check_markers.py eco/nets_over_cells.py $(SETTINGS) $(ECO_FLOW)/eco_placed.odb
 	$(call eco_stage,3_route,$(ECO_ENV) $(OPENROAD) eco/eco_route.tcl)
 	@test -s $@

@@ -3,10 +3,17 @@
 import re
 import sys
 
-report, rerouted, changes = sys.argv[1:4]
+# python3 eco/check_markers.py REPORT REROUTED.txt CHANGES.txt [BOXES.txt [TILE_UM]]
+#
 # An optional fourth argument names a file that takes each failing marker's box (um), layer and nets, for the
-# route stage's next round.
-boxes = sys.argv[4] if len(sys.argv) > 4 else None
+# route stage's next round. An optional fifth gives the tile of drt::check_drc in um, whose tiles start at the die's
+# origin: a bare check_drc reports false markers where its tiles clip the wires, so a marker whose box lies within
+# 0.04 um of a tile's edge is counted apart and not judged here (sign-off's router check leaves them out too and
+# judges the rest).
+args = [arg for arg in sys.argv[1:]]
+report, rerouted, changes = args[0:3]
+boxes = args[3] if len(args) > 3 else None
+tile = float(args[4]) if len(args) > 4 else None
 
 
 def markers(path):
@@ -23,6 +30,16 @@ def markers(path):
 
 
 eco = markers(report)
+
+
+def at_tile_edge(box):
+    return any(abs(float(value) - round(float(value) / tile) * tile) < 0.04 for value in box[:4])
+
+
+if tile:
+    edge = [marker for marker in eco if at_tile_edge(marker[2])]
+    eco = [marker for marker in eco if not at_tile_edge(marker[2])]
+    print(f"markers: {len(edge)} at the edges of the checker's {tile:g} um tiles, not judged here")
 touched = {line.strip() for line in open(rerouted) if line.strip()}
 added = set()
 section = None

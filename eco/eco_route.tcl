@@ -63,11 +63,14 @@ foreach name [split [string trim [read [open $eco_dir/nets_over_cells.txt]]] "\n
 }
 puts "eco: $over more nets to reroute because they run over new cells"
 
-# Route in a scratch session
+# Route in a scratch session, then clean up with every net routable
 # The touched nets' wires are destroyed and the patched block is written as DEF. eco/scratch_route.py reads it, holds
-# every other net's wires as special shapes, routes the touched nets globally and in detail, and writes its DEF,
-# whose touched nets eco/splice_def.py splices back into the patched block. So no kept wire moves, and the
-# detailed router works on the touched nets alone.
+# every other net's wires as special shapes, routes the touched nets globally and in detail, and writes its DEF and
+# the touched nets' guides; eco/splice_def.py splices the touched nets back into the patched block. So no kept wire
+# moves, and the detailed router works on the touched nets alone. That router does not hold its routes to corner
+# spacing and end-of-line keep-out against special shapes, so eco/cleanup_route.py reads the spliced block, with
+# every net a regular net and the touched nets' guides, and runs the detailed router again from that wiring. Kept
+# nets that the cleanup rewires are counted as rerouted.
 set route_dir $eco_dir/route
 file mkdir $route_dir
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
@@ -99,7 +102,52 @@ proc scratch_route {round} {
   close $commands
   return [catch {exec openroad -python -no_init -exit eco/scratch_route.py $route_dir/lefs.txt \
     $route_dir/patched_$round.def $route_dir/touched_$round.txt $route_dir/route_$round.tcl \
-    $route_dir/routed_$round.def > $reports/eco_route_$round.log 2>@1}]
+    $route_dir/routed_$round.def $route_dir/guides_$round.txt > $reports/eco_route_$round.log 2>@1}]
+}
+
+# Clean one pass in a session where the round's scratch-routed nets and the kept nets of the markers are regular
+proc cleanup_route {round tag current} {
+  global route_dir reports threads min_signal_layer max_signal_layer min_clock_layer max_clock_layer \
+    droute_end_iteration cleanup_kept
+  set names [open $route_dir/kept_$tag.txt w]
+  puts $names [join [lsort [dict keys $cleanup_kept]] "\n"]
+  close $names
+  set commands [open $route_dir/cleanup_$tag.tcl w]
+  puts $commands "set_thread_count $threads"
+  puts $commands "set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer"
+  puts $commands "detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_cleanup_$tag.rpt -verbose 1"
+  close $commands
+  return [catch {exec openroad -python -no_init -exit eco/cleanup_route.py $route_dir/lefs.txt $current \
+    $route_dir/touched_$round.txt $route_dir/guides_$round.txt $route_dir/kept_$tag.txt $route_dir/cleanup_$tag.tcl \
+    $route_dir/cleaned_$tag.def > $reports/eco_cleanup_$tag.log 2>@1}]
+}
+
+# Send the net of each pin that a router's DRT-1231 names (a pin without an access point) to the next round
+proc touch_pins_without_access {log} {
+  global block
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+  set freed 0
+  foreach {line pin} $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      eco_fail "DRT-1231 names $pin, whose cell is not in the block"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      eco_fail "DRT-1231 names $pin, which has no signal net"
+    }
+    if {![dict exists $::touched [$net getName]]} {
+      touch $net
+      incr freed
+    }
+    puts "eco: pin $pin has no access point, its net [$net getName] is rerouted"
+  }
+  return $freed
 }
 
 proc write_record {} {
@@ -113,61 +161,40 @@ proc write_record {} {
   close $record
 }
 
-# Free the nets around the patch's own markers
-# Each marker that a round leaves on a touched net or a new cell sends its nets, and the signal nets of every cell
-# within the margin of its box, to the next round, so that the wires held there are routed afresh too; the margin
-# grows by round; after the first round only the nets that a marker names join. Clock nets and nets of over 40 pins
-# join only when the marker names them.
-proc free_marker_nets {boxes margin} {
-  global block dbu
-  set freed {}
+# Add the kept nets that the patch's markers name to the cleanup's regular nets
+# The markers file has a box, layer and kind, then the nets, on each line. Returns the number of nets added.
+proc add_marker_nets {boxes scratch_nets} {
+  global block cleanup_kept
+  set added 0
   foreach line [split [string trim [read [open $boxes]]] "\n"] {
     # split, not list parsing, keeps the backslashes of escaped names
-    set fields [split [string trim $line] " "]
-    set nets [lrange $fields 6 end]
-    lassign $fields x0 y0 x1 y1
-    set xl [expr {int(($x0 - $margin) * $dbu)}]
-    set yl [expr {int(($y0 - $margin) * $dbu)}]
-    set xh [expr {int(($x1 + $margin) * $dbu)}]
-    set yh [expr {int(($y1 + $margin) * $dbu)}]
-    foreach inst [expr {$margin < 0 ? {} : [$block getInsts]}] {
-      set box [$inst getBBox]
-      if {[$box xMax] < $xl || [$box xMin] > $xh || [$box yMax] < $yl || [$box yMin] > $yh} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] <= 40 && [$net getSigType] ne "CLOCK"
-            && ![string match clknet_* [$net getName]]} {
-          lappend nets [$net getName]
-        }
-      }
-    }
-    foreach name $nets {
-      set net [$block findNet [string map {\\ {}} $name]]
+    foreach name [lrange [split [string trim $line] " "] 6 end] {
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        set net [$block findNet $name]
+        set net [$block findNet [string map {\\ {}} $name]]
       }
       if {$net eq "NULL" || [$net isSpecial]} continue
-      if {![dict exists $freed [$net getName]]} {
-        dict set freed [$net getName] 1
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        touch $net
-      }
+      set name [$net getName]
+      if {[dict exists $scratch_nets $name] || [dict exists $cleanup_kept $name]} continue
+      dict set cleanup_kept $name 1
+      incr added
     }
   }
-  return [dict size $freed]
+  return $added
 }
 
-# Splice a round's routed nets into the patched block, read it back and check the patch's area
-# Every kept wire and every touched net of two or more pins must come back with a wire. The scratch router holds the
-# kept wires as special shapes, and does not hold its routes to their corner spacing, so the router's checker then
-# runs on the spliced block over the box of the new cells and the touched nets of at most 40 pins, 1 um wider.
+# Splice a round's routed nets into the patched block
 proc splice_round {round} {
-  global block touched route_dir reports eco_dir new_names
+  global route_dir
   exec python3 eco/splice_def.py $route_dir/patched_$round.def $route_dir/routed_$round.def \
     $route_dir/touched_$round.txt $route_dir/spliced_$round.def >@ stdout
+}
+
+# Read a spliced block back and check the patch's area
+# Every kept wire and every touched net of two or more pins must come back with a wire. The router's checker then
+# runs over the box of the new cells and the touched nets of at most 40 pins, 1 um wider.
+proc check_round {tag spliced} {
+  global block touched route_dir reports eco_dir new_names
   set held_wires 0
   set multi_pin 0
   foreach net [$block getNets] {
@@ -198,73 +225,106 @@ proc splice_round {round} {
     set yh [expr {max($yh, [$box yMax])}]
   }
   set margin [expr {[$block getDbUnitsPerMicron]}]
-  exec env ECO_SPLICED=$route_dir/spliced_$round.def ECO_ROUTED=$route_dir/routed_$round.odb \
+  exec env ECO_SPLICED=$spliced ECO_ROUTED=$route_dir/routed_$tag.odb \
     "ECO_WIRED=[expr {$held_wires + $multi_pin}] [expr {$held_wires + [dict size $touched]}]" \
     "ECO_CHECK_BOX=[expr {int($xl) - $margin}] [expr {int($yl) - $margin}] [expr {int($xh) + $margin}] [expr {int($yh) + $margin}]" \
-    ECO_CHECK_REPORT=$reports/eco_check_$round.rpt \
+    ECO_CHECK_REPORT=$reports/eco_check_$tag.rpt \
     openroad -no_init -exit eco/eco_read_routed.tcl >@ stdout 2>@ stderr
 }
 
 # Judge the markers and route again
-# A short, or a marker on a rerouted net or a new cell, in the scratch route or in the check of the spliced block,
-# sends its nets and its neighbours' back for another round. A DRT-1231 (a pin without an access point) sends every
-# net of that pin's cell. Markers between held wires alone are the release 1.1 block's, which sign-off's DRC deck
-# passes, and are left to it.
+# A round routes the touched nets in the scratch session, splices them and checks the patch's area. Where markers of
+# the patch (a short, or a marker on a rerouted net or a new cell) remain, up to three cleanup passes follow, each
+# with the kept nets of the markers so far made routable, spliced and checked again; the stage fails if markers
+# remain after them. A DRT-1231 (a pin without an access point) in either router sends that pin's net to a new round.
+# Markers between held wires alone are the release 1.1 block's, which sign-off's DRC deck passes, and are left to it.
+# The checker works in tiles of seven gcells from the die's origin; the markers at their edges are false ones.
+set grid_x [[$block getGCellGrid] getGridX]
+set check_tile [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / $dbu}]
+proc judge {report tag} {
+  global eco_dir reports check_tile
+  return [expr {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
+    $eco_dir/eco_changes.txt $reports/eco_markers_$tag.txt $check_tile >@ stdout 2>@ stderr}]}]
+}
+set eco_cleanup_passes 3
 set route_start [clock seconds]
-for {set round 1} {1} {incr round} {
+set clean 0
+for {set round 1} {!$clean} {incr round} {
+  if {$round > $eco_route_rounds} {
+    eco_fail "no clean route after [expr {$round - 1}] rounds, see $report"
+  }
   set report $reports/eco_route_$round.log
   set status [scratch_route $round]
-  set log [read [open $reports/eco_route_$round.log]]
+  set log [read [open $report]]
   foreach line [split $log "\n"] {
     if {[string match "scratch:*" $line]} {
       puts "eco: round $round, [string range $line 9 end]"
     }
   }
   if {$status} {
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      eco_fail "the scratch route of round $round failed, see $reports/eco_route_$round.log"
+    if {![touch_pins_without_access $log]} {
+      eco_fail "the scratch route of round $round failed, see $report"
     }
-    set freed 0
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        eco_fail "DRT-1231 names $pin, whose cell is not in the block"
+    continue
+  }
+  set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]
+  write_record
+  puts "eco: round $round, $violations markers in the scratch route after [expr {[clock seconds] - $route_start}] s,\
+    [dict size $touched] nets rerouted"
+  splice_round $round
+  set scratch_nets $touched
+  set current $route_dir/spliced_$round.def
+  set tag $round
+  check_round $tag $current
+  set report $reports/eco_check_$tag.rpt
+  set clean [judge $report $tag]
+  set cleanup_kept {}
+  for {set pass 1} {!$clean && $pass <= $eco_cleanup_passes} {incr pass} {
+    set added [add_marker_nets $reports/eco_markers_$tag.txt $scratch_nets]
+    puts "eco: round $round, cleanup pass $pass with [dict size $cleanup_kept] kept nets routable ($added new)"
+    set before $current
+    set tag ${round}_$pass
+    set report $reports/eco_cleanup_$tag.log
+    if {[cleanup_route $round $tag $before]} {
+      set log [read [open $report]]
+      if {![touch_pins_without_access $log]} {
+        eco_fail "the cleanup of round $round, pass $pass failed, see $report"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-          touch $net
-          incr freed
-        }
-      }
-      puts "eco: round $round, pin $pin has no access point"
+      break
     }
-  } else {
-    set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc_$round.rpt]]]
+    set regular [open $route_dir/regular_$tag.txt w]
+    puts $regular [join [lsort [concat [dict keys $scratch_nets] [dict keys $cleanup_kept]]] "\n"]
+    close $regular
+    set current $route_dir/spliced_$tag.def
+    exec python3 eco/splice_def.py $before $route_dir/cleaned_$tag.def $route_dir/regular_$tag.txt $current \
+      $route_dir/changed_$tag.txt >@ stdout
+    set rewired 0
+    foreach name [split [string trim [read [open $route_dir/changed_$tag.txt]]] "\n"] {
+      if {$name eq "" || [dict exists $scratch_nets $name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        eco_fail "the cleanup rewired net $name, which is not in the block"
+      }
+      if {![dict exists $touched $name]} {
+        incr rewired
+      }
+      touch $net
+    }
     write_record
-    puts "eco: round $round, $violations markers in the scratch route after [expr {[clock seconds] - $route_start}] s,\
-      [dict size $touched] nets rerouted"
-    set report $reports/eco_drc_$round.rpt
-    if {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
-        $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
-      splice_round $round
-      set report $reports/eco_check_$round.rpt
-      if {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
-          $eco_dir/eco_changes.txt $reports/eco_markers_$round.txt >@ stdout 2>@ stderr}]} {
-        break
-      }
-    }
-    set margin [expr {$round == 1 ? -1 : 0.3 * ($round - 1)}]
-    set freed [free_marker_nets $reports/eco_markers_$round.txt $margin]
+    set violations [regexp -all -line {^\s*violation type:} [read [open $reports/eco_cleanup_$tag.rpt]]]
+    puts "eco: round $round, cleanup pass $pass left $violations router markers and rewired $rewired more kept nets\
+      after [expr {[clock seconds] - $route_start}] s, [dict size $touched] nets rerouted"
+    check_round $tag $current
+    set report $reports/eco_check_$tag.rpt
+    set clean [judge $report $tag]
   }
-  if {$round >= $eco_route_rounds} {
-    eco_fail "the route left markers of the patch after $round rounds, see $report"
+  if {!$clean && $pass > $eco_cleanup_passes} {
+    eco_fail "the route left markers of the patch after $eco_cleanup_passes cleanup passes, see $report"
   }
-  puts "eco: round $round, $freed more nets for round [expr {$round + 1}]"
 }
+incr round -1
 file copy -force $reports/eco_drc_$round.rpt $reports/eco_drc.rpt
-file copy -force $reports/eco_check_$round.rpt $reports/eco_check.rpt
-file copy -force $route_dir/routed_$round.odb $eco_dir/eco_routed.odb
-puts "eco: wrote $eco_dir/eco_routed.odb, [dict size $touched] nets rerouted in $round rounds,\
+file copy -force $reports/eco_check_$tag.rpt $reports/eco_check.rpt
+file copy -force $route_dir/routed_$tag.odb $eco_dir/eco_routed.odb
+puts "eco: wrote $eco_dir/eco_routed.odb, [dict size $touched] nets rerouted in $round rounds (last step $tag),\
   [expr {[clock seconds] - $route_start}] s"

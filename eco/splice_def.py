@@ -1,14 +1,17 @@
 # margao_etm ECO: splice the routed nets of the scratch session into the patched block's DEF
 #
-# python3 eco/splice_def.py PATCHED.def ROUTED.def TOUCHED.txt OUT.def
+# python3 eco/splice_def.py PATCHED.def ROUTED.def TOUCHED.txt OUT.def [CHANGED.txt]
 #
 # PATCHED.def is the patched block with the touched nets' wires destroyed; ROUTED.def is the scratch session's,
 # where only the touched nets are regular nets. Each touched net's entry in NETS is taken from ROUTED.def, every
 # other line from PATCHED.def. A touched net that either file lacks, or that stays unrouted, fails the splice.
+# The cleanup session (eco/cleanup_route.py) is spliced the same way, with the spliced block as PATCHED.def and
+# its regular nets as TOUCHED.txt; CHANGED.txt then takes the names of those whose entries differ.
 
 import sys
 
 patched_path, routed_path, touched_path, out_path = sys.argv[1:5]
+changed_path = sys.argv[5] if len(sys.argv) > 5 else None
 touched = set(line.strip() for line in open(touched_path) if line.strip())
 
 
@@ -60,4 +63,9 @@ with open(out_path, "w") as out:
     for name in order:
         out.writelines(routed[name] if name in touched else patched[name])
     out.writelines(tail)
+if changed_path:
+    changed = sorted(name for name in touched if routed[name] != patched[name])
+    with open(changed_path, "w") as out:
+        out.write("".join(f"{name}\n" for name in changed))
+    print(f"splice: {len(changed)} of the {len(touched)} nets changed, written to {changed_path}")
 print(f"splice: {len(touched)} routed nets spliced into {len(order)} nets, written to {out_path}")
