@@ -11,6 +11,9 @@
 # held as special shapes again. The detailed router then starts from the spliced wiring and reroutes where markers
 # stand, with every rule checked between the regular nets. The route stage splices the regular nets of CLEANED.def
 # into the spliced block (eco/splice_def.py) and counts the kept ones that changed as rerouted.
+#
+# A later pass gives an empty TOUCHED.txt and - for GUIDES.txt, and lists in KEPT.txt every net that the remaining
+# markers name, touched or kept: only those are regular, each with guides around its own wiring.
 
 import os
 import sys
@@ -30,7 +33,7 @@ if touched & kept:
 # Give the touched nets their global-route guides
 guided = set()
 count = 0
-for number, line in enumerate(open(guide_list), 1):
+for number, line in enumerate(open(guide_list) if guide_list != "-" else [], 1):
     fields = line.split()
     if len(fields) != 7:
         sys.exit(f"cleanup: unparsed line {number} in {guide_list}: {line.strip()[:80]}")

@@ -105,8 +105,9 @@ proc scratch_route {round} {
     $route_dir/routed_$round.def $route_dir/guides_$round.txt > $reports/eco_route_$round.log 2>@1}]
 }
 
-# Clean one pass in a session where the round's scratch-routed nets and the kept nets of the markers are regular
-proc cleanup_route {round tag current} {
+# Clean one pass in a session where the round's scratch-routed nets and the kept nets of the markers are regular,
+# or, from the second pass on, only the nets of the remaining markers
+proc cleanup_route {round tag current pass} {
   global route_dir reports threads min_signal_layer max_signal_layer min_clock_layer max_clock_layer \
     droute_end_iteration cleanup_kept
   set names [open $route_dir/kept_$tag.txt w]
@@ -117,8 +118,16 @@ proc cleanup_route {round tag current} {
   puts $commands "set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer"
   puts $commands "detailed_route -droute_end_iter $droute_end_iteration -output_drc $reports/eco_cleanup_$tag.rpt -verbose 1"
   close $commands
+  if {$pass == 1} {
+    set routed $route_dir/touched_$round.txt
+    set guides $route_dir/guides_$round.txt
+  } else {
+    set routed $route_dir/none.txt
+    close [open $routed w]
+    set guides -
+  }
   return [catch {exec openroad -python -no_init -exit eco/cleanup_route.py $route_dir/lefs.txt $current \
-    $route_dir/touched_$round.txt $route_dir/guides_$round.txt $route_dir/kept_$tag.txt $route_dir/cleanup_$tag.tcl \
+    $routed $guides $route_dir/kept_$tag.txt $route_dir/cleanup_$tag.tcl \
     $route_dir/cleaned_$tag.def > $reports/eco_cleanup_$tag.log 2>@1}]
 }
 
@@ -161,8 +170,9 @@ proc write_record {} {
   close $record
 }
 
-# Add the kept nets that the patch's markers name to the cleanup's regular nets
-# The markers file has a box, layer and kind, then the nets, on each line. Returns the number of nets added.
+# Add the nets that the patch's markers name to the cleanup's regular nets
+# The markers file has a box, layer and kind, then the nets, on each line. The scratch-routed nets are left out when
+# they are regular anyway (the first pass). Returns the number of nets added.
 proc add_marker_nets {boxes scratch_nets} {
   global block cleanup_kept
   set added 0
@@ -280,12 +290,21 @@ for {set round 1} {!$clean} {incr round} {
   set clean [judge $report $tag]
   set cleanup_kept {}
   for {set pass 1} {!$clean && $pass <= $eco_cleanup_passes} {incr pass} {
-    set added [add_marker_nets $reports/eco_markers_$tag.txt $scratch_nets]
-    puts "eco: round $round, cleanup pass $pass with [dict size $cleanup_kept] kept nets routable ($added new)"
+    # The first pass makes the scratch-routed nets and the markers' kept nets routable. A second pass with those
+    # and the new markers' nets stopped on DRT-1231 at a pin of a scratch-routed net, so the later passes make only
+    # the remaining markers' nets routable, each with guides around its own wiring, and hold the rest.
+    if {$pass > 1} {
+      set cleanup_kept {}
+      set added [add_marker_nets $reports/eco_markers_$tag.txt {}]
+      puts "eco: round $round, cleanup pass $pass with the [dict size $cleanup_kept] nets of the markers routable"
+    } else {
+      set added [add_marker_nets $reports/eco_markers_$tag.txt $scratch_nets]
+      puts "eco: round $round, cleanup pass $pass with [dict size $cleanup_kept] kept nets routable ($added new)"
+    }
     set before $current
     set tag ${round}_$pass
     set report $reports/eco_cleanup_$tag.log
-    if {[cleanup_route $round $tag $before]} {
+    if {[cleanup_route $round $tag $before $pass]} {
       set log [read [open $report]]
       if {![touch_pins_without_access $log]} {
         eco_fail "the cleanup of round $round, pass $pass failed, see $report"
@@ -293,7 +312,8 @@ for {set round 1} {!$clean} {incr round} {
       break
     }
     set regular [open $route_dir/regular_$tag.txt w]
-    puts $regular [join [lsort [concat [dict keys $scratch_nets] [dict keys $cleanup_kept]]] "\n"]
+    puts $regular [join [lsort -unique [concat [expr {$pass == 1 ? [dict keys $scratch_nets] : {}}] \
+      [dict keys $cleanup_kept]]] "\n"]
     close $regular
     set current $route_dir/spliced_$tag.def
     exec python3 eco/splice_def.py $before $route_dir/cleaned_$tag.def $route_dir/regular_$tag.txt $current \
