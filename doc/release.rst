@@ -353,9 +353,20 @@ the own checks passing, twice. The ECO's route went through three forms:
 - Checking each round with the router's checker and rerouting the nets of its
   markers (sixth run, commit 672f814) went from 132 to 108 such markers in two
   rounds, with new ones against other kept wires, and would spend the 1,500
-  rerouted nets of the goal first. The route stage of commit 672f814 on does
-  this for up to four rounds and fails if markers of the patch remain; it
-  has been run for two.
+  rerouted nets of the goal first.
+- Cleanup passes (seventh run, commit 74009f4, in ``make signoff THREADS=8``):
+  after the scratch route, the spliced block is checked, and the touched nets
+  with the markers' kept nets, then only the remaining markers' nets, are
+  routed again with every other wire held. Three passes took the markers of
+  the patch from 100 to 0 in the stage's own check (1,157 nets rerouted by
+  the stage, 1,389 by sign-off's count, 2,307 s). The base's sign-off printed
+  SIGNOFF PASS again; the ECO's sign-off passed 28 checks, ``rebuilt``
+  included, and every goal, and failed only ``routing`` (2 corner spacings,
+  M2 and M3, between a rerouted and a kept net) and ``drc`` (1 M3.S.6 at the
+  same place). Both router markers lie 0.03 um from an edge of the router
+  checker's tiles, where the stage's check had counted them as false markers;
+  it now judges every marker between two nets (after commit 74009f4), and
+  allows five passes.
 
 The ECO's views are built by ``make eco-handoff-views`` but are not in
 ``handoff/``, since their database is not signed off.

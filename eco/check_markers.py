@@ -7,9 +7,10 @@ import sys
 #
 # An optional fourth argument names a file that takes each failing marker's box (um), layer and nets, for the
 # route stage's next round. An optional fifth gives the tile of drt::check_drc in um, whose tiles start at the die's
-# origin: a bare check_drc reports false markers where its tiles clip the wires, so a marker whose box lies within
-# 0.04 um of a tile's edge is counted apart and not judged here (sign-off's router check leaves them out too and
-# judges the rest).
+# origin: a bare check_drc reports false markers where its tiles clip the wires, so a marker of a single net whose
+# box lies within 0.04 um of a tile's edge is counted apart and not judged here (sign-off's router check leaves such
+# markers out too). A marker between two nets is always judged: two corner spacings at 0.03 um from a tile's edge,
+# which an earlier rule (any marker within 0.04 um) left out, were real ones in sign-off's router check.
 args = [arg for arg in sys.argv[1:]]
 report, rerouted, changes = args[0:3]
 boxes = args[3] if len(args) > 3 else None
@@ -32,13 +33,15 @@ def markers(path):
 eco = markers(report)
 
 
-def at_tile_edge(box):
-    return any(abs(float(value) - round(float(value) / tile) * tile) < 0.04 for value in box[:4])
+def at_tile_edge(marker):
+    nets = {name for kind, name in marker[1] if kind == "net"}
+    return len(nets) < 2 and any(abs(float(value) - round(float(value) / tile) * tile) < 0.04
+                                 for value in marker[2][:4])
 
 
 if tile:
-    edge = [marker for marker in eco if at_tile_edge(marker[2])]
-    eco = [marker for marker in eco if not at_tile_edge(marker[2])]
+    edge = [marker for marker in eco if at_tile_edge(marker)]
+    eco = [marker for marker in eco if not at_tile_edge(marker)]
     print(f"markers: {len(edge)} at the edges of the checker's {tile:g} um tiles, not judged here")
 touched = {line.strip() for line in open(rerouted) if line.strip()}
 added = set()

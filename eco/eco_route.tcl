@@ -244,11 +244,11 @@ proc check_round {tag spliced} {
 
 # Judge the markers and route again
 # A round routes the touched nets in the scratch session, splices them and checks the patch's area. Where markers of
-# the patch (a short, or a marker on a rerouted net or a new cell) remain, up to three cleanup passes follow, each
-# with the kept nets of the markers so far made routable, spliced and checked again; the stage fails if markers
+# the patch (a short, or a marker on a rerouted net or a new cell) remain, up to five cleanup passes follow, each
+# spliced and checked again (see cleanup_route for which nets each makes routable); the stage fails if markers
 # remain after them. A DRT-1231 (a pin without an access point) in either router sends that pin's net to a new round.
-# Markers between held wires alone are the release 1.1 block's, which sign-off's DRC deck passes, and are left to it.
-# The checker works in tiles of seven gcells from the die's origin; the markers at their edges are false ones.
+# Markers between held wires alone are the release 1.1 block's, and are left to sign-off.
+# The checker works in tiles of seven gcells from the die's origin; single-net markers at their edges are false ones.
 set grid_x [[$block getGCellGrid] getGridX]
 set check_tile [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / $dbu}]
 proc judge {report tag} {
@@ -256,7 +256,7 @@ proc judge {report tag} {
   return [expr {![catch {exec python3 eco/check_markers.py $report $eco_dir/rerouted_nets.txt \
     $eco_dir/eco_changes.txt $reports/eco_markers_$tag.txt $check_tile >@ stdout 2>@ stderr}]}]
 }
-set eco_cleanup_passes 3
+set eco_cleanup_passes 5
 set route_start [clock seconds]
 set clean 0
 for {set round 1} {!$clean} {incr round} {

@@ -218,8 +218,8 @@ database (commit b7678d4, before the views had been committed)::
 
 .. figure:: 6_final_eco.png
 
-   The fifth run's ECO database (``make eco-image``): the 393 new cells in
-   green, beside the configuration and AHB logic (top), the shaper (left of
+   The seventh run's ECO database (``make eco-image``; the fifth run's had
+   the same cells): the 393 new cells in green, beside the configuration and AHB logic (top), the shaper (left of
    centre) and the I/Q delay (right).
 
 Sixth run: rounds with the router's checker
@@ -268,3 +268,107 @@ checked. The trial also showed that ``evalTclString`` returns without an
 error when the router stops so; commit 27168ea's ``eco/scratch_route.py``
 now catches the error in Tcl and exits 1, so that the route stage sees it.
 
+
+Trials of a cleanup with every net regular
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three trials outside the flow (``eco/cleanup_route.py`` at commits 4e182ed
+and 74009f4, run by hand, 8 threads) started from the sixth run's spliced
+round 1 (1,076 touched nets routed in the scratch session, 132 markers of
+the patch in the check):
+
+- With every kept net regular and without guides, and the touched nets with
+  their global-route guides, the router took 14 minutes for its first
+  iteration (210 markers), left the same 210 after the second, and stopped
+  with DRT-1231 on ``u_fracdelay.lower_q[1][92]_reg/SI`` in the third, as in
+  the earlier trial. The kept nets without guides are the ones it cannot
+  route again.
+- With the touched nets and the 92 kept nets that the markers name regular
+  (the kept ones with guides one gcell around their own wiring) and every
+  other net held as special shapes, it reached 0 markers of its own in
+  12.5 minutes (9 GB) and rewired 77 kept nets. The check of the spliced
+  result then gave 360 markers, of which 357 lie within 0.04 um of the edges
+  of the checker's 3.99 um tiles (seven gcells from the die's origin), and 3
+  corner spacings between rerouted nets and kept nets that had been held.
+  Sign-off's router check leaves out the false markers at a bare
+  ``drt::check_drc``'s tile edges ('signoff help layout', routing), and the
+  132 markers of the sixth run counted 32 of them; the stage's check now
+  leaves them out too.
+- On the route stage's own first pass, a second pass with the new markers'
+  nets added to the same routable set stopped at once with DRT-1231 on
+  ``u_iq_delay.route_in_i_q[6][13]_reg/SE``, a pin of a scratch-routed net.
+  Run by hand with only the 8 nets of the remaining 4 markers routable, each
+  with guides around its own wiring, it took 3.6 minutes and left 1 marker;
+  a third such pass, with its 2 nets, took 53 s and left 0.
+
+Seventh run: cleanup passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 74009f4's route stage checks each round's spliced block and, while
+markers of the patch remain, runs up to three cleanup passes: the first with
+the scratch-routed nets and the markers' kept nets routable, the later ones
+with only the remaining markers' nets routable. Each pass is spliced into the
+block (its rewired kept nets count as rerouted) and checked again. Run on the
+release build's placed patch (the same patch and placement as the fifth run),
+at 8 threads:
+
+.. list-table:: Route stage, seventh run
+   :header-rows: 1
+
+   * - step
+     - time
+     - markers of the patch in the check
+     - nets rerouted
+   * - scratch route (0 markers of its own)
+     - 700 s
+     - 100 (360 more at tile edges)
+     - 1,076
+   * - cleanup pass 1: 1,076 touched and 90 kept nets routable
+     - about 12 min
+     - 4
+     - 1,152 (76 kept nets rewired)
+   * - cleanup pass 2: the 8 nets of those markers
+     - about 4 min
+     - 1
+     - 1,156
+   * - cleanup pass 3: the 2 nets of that marker
+     - about 1 min
+     - 0
+     - 1,157
+
+The stage took 2,307 s in all, of which four checks of 107 to 204 s. The
+final stage then traced the chains (chain 2 at 643 flops, the others
+unchanged) and timed the patched block on its extracted parasitics at
++12.7 ps of setup slack at SS and +3.6 ps of hold slack at FF; the EVENTS
+flops are clocked at 307.1 to 307.3 ps at SS against a register mean of
+295.4 ps. These equal the fifth run's figures.
+
+In the same ``make signoff THREADS=8`` (commit 74009f4, views copied into the
+build's ``handoff/`` by ``make eco-handoff`` before the ECO's sign-off
+started) the base's sign-off printed SIGNOFF PASS (29 passed, the same
+figures), ``make own-checks`` ended with exit 0, the locked release 1.1 bench
+passed on the ECO netlist (exit 0), ``make own-checks-eco`` ended with exit
+0, and the ECO's sign-off printed::
+
+   SIGNOFF FAIL margao_etm_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, levels, faults, record
+
+- ``routing``: 2 markers, corner spacing on M2 (``_00370_`` and
+  ``bus_rdata[15]`` at 91.793, 75.771 um) and on M3 (``_00955_`` and
+  ``bank0_wdata[2]`` at 75.771, 65.707 um). ``drc``: 1 M3.S.6 at the second
+  place, in the 36 windows of 153 that the deck drew.
+- ``frozen`` passed (393 cells added, 243 removed, 0 moved, 1,389 nets
+  rerouted), as did ``rebuilt``, ``equiv``, ``rtl``, ``gatesim`` (24 of 24),
+  ``power`` (38.16 mW; SRAM 11.09, clock 3.57, leakage 0.618), ``clocks``
+  (295.4 ps insertion, 51.7 ps skew at SS), ``slack`` (+12.7 ps setup at SS,
+  +3.6 ps hold at FF) and ``goals`` (18 of 18).
+
+Both router markers lie 0.03 um from an edge of the router checker's 3.99 um
+tiles, and the stage's check, which then left out every marker within
+0.04 um of such an edge, had counted them among the false ones. The check
+now leaves out only single-net markers there (the false ones seen were all
+single-net end-of-line keep-outs and spacings), which finds both, and one
+more two-net marker at a tile edge (``_01662_`` and ``_01740_``), on the
+stage's last check. A fourth pass run by hand with the 6 nets of those three
+markers (59 s) left 3: the first again and two new ones on its neighbours
+(``_01740_`` and ``_01746_``; ``_00910_`` and ``bank0_wdata[2]``). The route
+stage after commit 74009f4 allows five passes; it has not been run through.

@@ -230,3 +230,14 @@ cell means the stage that gives the figure was not reached.
      - 
      - 
      - ``release_1_2.rst``
+   * - release 1.2 build, ECO seventh run (cleanup passes), ``make signoff``
+     - 74009f4
+     - base SIGNOFF PASS (29 passed); ECO sign-off FAIL on routing, drc (28 passed)
+     - 12.7
+     - 0
+     - 3.6
+     - 0
+     - 2 router markers, 1 deck marker
+     - 51,003
+     - 6,783.8
+     - ``release_1_2.rst``

@@ -36,19 +36,16 @@ passes the copy's bench, and the locked release 1.1 bench passes unchanged on
 the patched RTL. In the release build ([record](runs/release_1_2.rst)),
 `make signoff THREADS=8` rebuilt the release 1.1 database to the same figures
 and its sign-off printed SIGNOFF PASS. The ECO stages then placed 393 cells
-with no start cell moved and routed the 1,076 touched nets in a scratch
-session that holds every other wire (commits 48d0a60 and b7678d4). On that
-ECO database, sign-off passed 27 checks, among them `frozen`, `equiv`,
-`rtl`, `gatesim`, `power`, `slack` and all 18 goals, the locked bench
-passed on its netlist and `make own-checks-eco` passed on it, but `routing`
-and `drc` failed on corner-spacing markers between rerouted nets and kept
-wires (103 router markers, 23 deck markers in the windows drawn), which the
-scratch router does not see, and `rebuilt` failed since its views are not
-committed. The
-route stage now checks each round with the router's checker and reroutes the
-nets of such markers; two rounds took them from 132 to 108, not to zero. The
-ECO's views are therefore not in `handoff/` ([ECO development record](runs/eco_stage.rst),
-[release notes](doc/release.rst)).
+with no start cell moved, routed the 1,076 touched nets in a scratch session
+that holds every other wire, and cleaned the markers that this leaves against
+kept wires in three passes that make the markers' nets routable (commit
+74009f4). On that ECO database sign-off passed 28 checks, among them
+`frozen`, `rebuilt`, `equiv`, `rtl`, `gatesim`, `power`, `slack` and all 18
+goals, the locked bench passed on its netlist and `make own-checks-eco`
+passed on it, but `routing` (2 corner spacings between rerouted and kept
+nets) and `drc` (1 corner-to-corner marker at one of them) failed. The
+ECO's views are therefore not in `handoff/` ([record](runs/release_1_2.rst),
+[ECO development record](runs/eco_stage.rst), [release notes](doc/release.rst)).
 
 ## Targets
 
@@ -99,11 +96,10 @@ stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 
 ### Release 1.2 targets
 
-Measured on the release build's ECO database (fifth ECO run, route stage of
-commit 48d0a60 with the read step of b7678d4; `signoff run
-signoff/margao_etm_eco.toml --record` and `make own-checks-eco`,
-[record](runs/release_1_2.rst)). That database is not signed off: sign-off's
-`routing` and `drc` failed on it.
+Measured on the release build's ECO database (seventh ECO run, commit
+74009f4, `make signoff THREADS=8`: the ECO's sign-off with `--record` and
+`make own-checks-eco`, [record](runs/release_1_2.rst)). That database is not
+signed off: sign-off's `routing` and `drc` failed on it.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -111,12 +107,12 @@ signoff/margao_etm_eco.toml --record` and `make own-checks-eco`,
 | insertion and skew at SS | at most 307 ps and 56 ps | 295.4 ps and 51.7 ps (release 1.1: 295.0 and 51.9) | ECO sign-off `clocks`, `goals` |
 | setup at SS, hold at FF | at least +10 ps, met | +12.7 ps, +3.6 ps (release 1.1: +12.9, +6.4) | ECO sign-off `slack`, `goals` |
 | cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells; 243 removed | ECO sign-off `frozen`, `goals` |
-| nets rerouted | at most 1,500 | 1,308 by sign-off's count (1,076 routed by the stage) | ECO sign-off `frozen`, `goals` |
+| nets rerouted | at most 1,500 | 1,389 by sign-off's count (1,157 routed by the stage) | ECO sign-off `frozen`, `goals` |
 | start cells moved | 0 | 0 | ECO sign-off `frozen`, `make eco-place` |
 | SLVT share | at most 15.2% | 9.2% (4,684 of 51,003) | `make own-checks-eco` (`loop-vt-check`) |
 | function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs of the copy's bench and 11 of 11 locked runs on the patched RTL; both benches pass on the ECO netlist | `make eco-bench-check`, ECO sign-off `gatesim`, locked `gatesim` |
 | equivalence | the routed block equals the patched synthesis | PASS | ECO sign-off `equiv`, `rtl` |
-| routing and DRC | clean | **fail**: 103 router markers (corner spacing, end-of-line keep-out) and 23 deck markers, all between rerouted nets and kept wires | ECO sign-off `routing`, `drc` |
+| routing and DRC | clean | **fail**: 2 router markers (corner spacing on M2 and M3) and 1 deck marker (M3.S.6), between rerouted and kept nets | ECO sign-off `routing`, `drc` |
 
 ## Using it
 
@@ -211,30 +207,23 @@ release 1.1 database, and integration notes (`doc/release.rst`). For release
 1.2: EVENTS specified, patched into a copy of the RTL, model and bench, and
 tested there; ECO stages that find the changed endpoints by proof, copy the
 changed cones back to proved taps, place, repair and stitch the new cells,
-and route the touched nets in a scratch session; on the release build's ECO
-database every ECO sign-off check but `routing` and `drc` (and `rebuilt`,
-whose views are held back), every release 1.2 goal, the locked bench and the
-own checks (`make own-checks-eco`) pass.
+route the touched nets in a scratch session and clean the markers left
+against kept wires; on the release build's ECO database every ECO sign-off
+check but `routing` and `drc`, every release 1.2 goal, the locked bench and
+the own checks (`make own-checks-eco`) pass.
 
 Open:
-- Release 1.2 is not signed off. On the release build's ECO database,
-  sign-off's `routing` (103 router markers: corner spacing on M2, M3 and M4,
-  and end-of-line keep-outs on M2) and `drc` (6 M2.S.6 and 17 M3.S.6 corner
-  markers in the 36 windows drawn) fail, all between rerouted nets and kept
-  wires. The scratch router holds kept wires as special shapes and does not
-  hold its routes to their corner spacing. Checking each round with the
-  router's checker and rerouting the nets at its markers took them from 132
-  to 108 in two rounds, which does not converge within the 1,500 rerouted
-  nets of the goal. A trial that left the kept nets routable but without
-  guides changed none of their wiring and was down to 210 markers in its
-  third iteration when DRT-1231 on a kept flop stopped it, so its route was
-  not checked; freeing that flop's nets and running it through is the next
-  step (`runs/release_1_2.rst`). No ECO `--release` run, no ECO views in `handoff/`, and no
-  renewed `runs/release.txt` (it still holds the release 1.1 run).
-- The route stage of the landing commit (rounds with the router's checker,
-  up to four) has run for two rounds only, by hand on the release build's
-  placed patch; `make signoff` at the landing commit has not been run through
-  it, and it fails the ECO stages if markers of the patch remain.
+- Release 1.2 is not signed off. On the release build's ECO database
+  (seventh run, commit 74009f4), sign-off's `routing` fails on 2 corner
+  spacings between rerouted and kept nets (M2, M3) and `drc` on 1 M3.S.6 at
+  one of them. Both lie 0.03 um from an edge of the router checker's tiles,
+  where the route stage's own check then counted every marker as a false
+  one; the check now leaves out only single-net markers there, and the stage
+  allows five cleanup passes. A fourth pass run by hand on those markers
+  cleared them and made two new ones on neighbouring nets, so the stage may
+  still fail. The changed stage has not been run through. No ECO
+  `--release` run, no ECO views in `handoff/`, and no renewed
+  `runs/release.txt` (it still holds the release 1.1 run).
 - The incremental router on the whole block (third and fourth ECO runs) left
   179 to 193 markers that rerouting the nets around them did not change, and
   its later iterations did no work.
