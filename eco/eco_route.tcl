@@ -260,7 +260,7 @@ proc judge {report tag} {
     $eco_dir/eco_changes.txt $reports/eco_markers_$tag.txt $check_tile >@ stdout 2>@ stderr}]}]
 }
 set eco_cleanup_passes 6
-set eco_cleanup_margin 1.5
+set eco_cleanup_margin 1.0
 set route_start [clock seconds]
 set clean 0
 for {set round 1} {!$clean} {incr round} {
