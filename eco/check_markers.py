@@ -1,5 +1,6 @@
 # ECO router markers
 
+import math
 import re
 import sys
 
@@ -9,8 +10,10 @@ import sys
 # route stage's next round. An optional fifth gives the tile of drt::check_drc in um, whose tiles start at the die's
 # origin: a bare check_drc reports false markers where its tiles clip the wires, so a marker of a single net whose
 # box lies within 0.04 um of a tile's edge is counted apart and not judged here (sign-off's router check leaves such
-# markers out too). A marker between two nets is always judged: two corner spacings at 0.03 um from a tile's edge,
-# which an earlier rule (any marker within 0.04 um) left out, were real ones in sign-off's router check.
+# markers out too). A marker between two nets is counted apart only where its box crosses a tile's edge: two corner
+# spacings at 0.023 and 0.03 um from an edge, which an earlier rule (any marker within 0.04 um) left out, were real
+# ones in sign-off's router check, and a corner spacing across an edge (_01662_ and _01740_) that stood on the same
+# database was not reported there.
 args = [arg for arg in sys.argv[1:]]
 report, rerouted, changes = args[0:3]
 boxes = args[3] if len(args) > 3 else None
@@ -35,8 +38,10 @@ eco = markers(report)
 
 def at_tile_edge(marker):
     nets = {name for kind, name in marker[1] if kind == "net"}
-    return len(nets) < 2 and any(abs(float(value) - round(float(value) / tile) * tile) < 0.04
-                                 for value in marker[2][:4])
+    values = [float(value) for value in marker[2][:4]]
+    if len(nets) < 2:
+        return any(abs(value - round(value / tile) * tile) < 0.04 for value in values)
+    return any(math.floor(low / tile) != math.floor(high / tile) for low, high in (values[0::2], values[1::2]))
 
 
 if tile:

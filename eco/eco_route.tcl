@@ -106,11 +106,10 @@ proc scratch_route {round} {
 }
 
 # Clean one pass in a session where the round's scratch-routed nets and the kept nets of the markers are regular,
-# or, from the second pass on, the nets of the remaining markers, the nets that run within eco_cleanup_margin um of
-# those markers, and the nets that earlier such passes of the round made routable
-proc cleanup_route {round tag current pass markers} {
+# or, from the second pass on, only the nets of the remaining markers
+proc cleanup_route {round tag current pass} {
   global route_dir reports threads min_signal_layer max_signal_layer min_clock_layer max_clock_layer \
-    droute_end_iteration cleanup_kept eco_cleanup_margin
+    droute_end_iteration cleanup_kept
   set names [open $route_dir/kept_$tag.txt w]
   puts $names [join [lsort [dict keys $cleanup_kept]] "\n"]
   close $names
@@ -122,16 +121,14 @@ proc cleanup_route {round tag current pass markers} {
   if {$pass == 1} {
     set routed $route_dir/touched_$round.txt
     set guides $route_dir/guides_$round.txt
-    set near {}
   } else {
     set routed $route_dir/none.txt
     close [open $routed w]
     set guides -
-    set near [list $markers $eco_cleanup_margin]
   }
   return [catch {exec openroad -python -no_init -exit eco/cleanup_route.py $route_dir/lefs.txt $current \
     $routed $guides $route_dir/kept_$tag.txt $route_dir/cleanup_$tag.tcl \
-    $route_dir/cleaned_$tag.def $route_dir/routable_$tag.txt {*}$near > $reports/eco_cleanup_$tag.log 2>@1}]
+    $route_dir/cleaned_$tag.def > $reports/eco_cleanup_$tag.log 2>@1}]
 }
 
 # Send the net of each pin that a router's DRT-1231 names (a pin without an access point) to the next round
@@ -248,10 +245,12 @@ proc check_round {tag spliced} {
 # Judge the markers and route again
 # A round routes the touched nets in the scratch session, splices them and checks the patch's area. Where markers of
 # the patch (a short, or a marker on a rerouted net or a new cell) remain, up to six cleanup passes follow, each
-# spliced and checked again (see cleanup_route for which nets each makes routable); the stage fails if markers
+# spliced and checked again (see cleanup_route for which nets each makes routable, and eco/splice_def.py for the
+# router's patches that the splice leaves out); the stage fails if markers
 # remain after them. A DRT-1231 (a pin without an access point) in either router sends that pin's net to a new round.
 # Markers between held wires alone are the release 1.1 block's, and are left to sign-off.
-# The checker works in tiles of seven gcells from the die's origin; single-net markers at their edges are false ones.
+# The checker works in tiles of seven gcells from the die's origin; single-net markers at their edges and two-net
+# markers across them are false ones (eco/check_markers.py).
 set grid_x [[$block getGCellGrid] getGridX]
 set check_tile [expr {7.0 * ([lindex $grid_x 1] - [lindex $grid_x 0]) / $dbu}]
 proc judge {report tag} {
@@ -260,7 +259,8 @@ proc judge {report tag} {
     $eco_dir/eco_changes.txt $reports/eco_markers_$tag.txt $check_tile >@ stdout 2>@ stderr}]}]
 }
 set eco_cleanup_passes 6
-set eco_cleanup_margin 1.0
+# A patch farther than this (um) from the pass's markers and from its net's other changes is not spliced
+set eco_patch_near 1.0
 set route_start [clock seconds]
 set clean 0
 for {set round 1} {!$clean} {incr round} {
@@ -293,43 +293,37 @@ for {set round 1} {!$clean} {incr round} {
   set report $reports/eco_check_$tag.rpt
   set clean [judge $report $tag]
   set cleanup_kept {}
-  set later_kept {}
   for {set pass 1} {!$clean && $pass <= $eco_cleanup_passes} {incr pass} {
     # The first pass makes the scratch-routed nets and the markers' kept nets routable. A second pass with those
     # and the new markers' nets stopped on DRT-1231 at a pin of a scratch-routed net, so the later passes make only
-    # the remaining markers' nets routable, with their neighbours and the nets of the round's earlier later passes,
-    # each with guides around its own wiring, and hold the rest. With only the markers' nets routable, a pass
-    # cleared three markers and made two new ones against held wires of neighbouring nets.
-    set markers $reports/eco_markers_$tag.txt
+    # the remaining markers' nets routable, each with guides around its own wiring, and hold the rest.
     if {$pass > 1} {
-      set cleanup_kept $later_kept
-      set added [add_marker_nets $markers {}]
-      puts "eco: round $round, cleanup pass $pass with the markers' nets and [dict size $cleanup_kept] kept nets\
-        routable ($added new), and their neighbours within $eco_cleanup_margin um"
+      set cleanup_kept {}
+      set added [add_marker_nets $reports/eco_markers_$tag.txt {}]
+      puts "eco: round $round, cleanup pass $pass with the [dict size $cleanup_kept] nets of the markers routable"
     } else {
       set added [add_marker_nets $reports/eco_markers_$tag.txt $scratch_nets]
       puts "eco: round $round, cleanup pass $pass with [dict size $cleanup_kept] kept nets routable ($added new)"
     }
+    set markers $reports/eco_markers_$tag.txt
     set before $current
     set tag ${round}_$pass
     set report $reports/eco_cleanup_$tag.log
-    if {[cleanup_route $round $tag $before $pass $markers]} {
+    if {[cleanup_route $round $tag $before $pass]} {
       set log [read [open $report]]
       if {![touch_pins_without_access $log]} {
         eco_fail "the cleanup of round $round, pass $pass failed, see $report"
       }
       break
     }
-    # The session writes all its regular nets, the neighbours that it added among them
-    set routable [split [string trim [read [open $route_dir/routable_$tag.txt]]] "\n"]
-    if {$pass > 1} {
-      foreach name $routable {
-        dict set later_kept $name 1
-      }
-    }
+    set regular [open $route_dir/regular_$tag.txt w]
+    puts $regular [join [lsort -unique [concat [expr {$pass == 1 ? [dict keys $scratch_nets] : {}}] \
+      [dict keys $cleanup_kept]]] "\n"]
+    close $regular
     set current $route_dir/spliced_$tag.def
-    exec python3 eco/splice_def.py $before $route_dir/cleaned_$tag.def $route_dir/routable_$tag.txt $current \
-      $route_dir/changed_$tag.txt >@ stdout
+    # Patches that the router added away from the pass's markers and from their nets' other changes are dropped
+    exec python3 eco/splice_def.py $before $route_dir/cleaned_$tag.def $route_dir/regular_$tag.txt $current \
+      $route_dir/changed_$tag.txt $markers $eco_patch_near >@ stdout
     set rewired 0
     foreach name [split [string trim [read [open $route_dir/changed_$tag.txt]]] "\n"] {
       if {$name eq "" || [dict exists $scratch_nets $name]} continue
