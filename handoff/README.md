@@ -4,11 +4,10 @@ This folder holds the views of the `margao_etm` hard macro that chip
 integration needs. The views of release 1.1 are in `release_1_1/`, where
 `make handoff` copies the views that it builds from the routed database of
 `build/flow` (through `build/handoff`), and which the base sign-off
-configuration judges. The views of the release 1.2 ECO database go into this
-folder itself, through `make eco-handoff`, once that database is signed off.
-The release build's ECO database fails sign-off's routing and drc checks, so
-this folder holds none; `make eco-handoff-views` builds them in
-`build/eco/handoff`. How to place, clock, constrain and
+configuration judges. The views of the release 1.2 ECO database are in this
+folder itself: `make eco-handoff` builds them in `build/eco/handoff` from
+the ECO database of `build/eco/flow` and copies them here, and the ECO
+sign-off configuration judges them. How to place, clock, constrain and
 supply the block is described in the integration guide (`doc/integration.rst`).
 
 | file | contents | made by |
