@@ -345,15 +345,15 @@ the copy of the testbench that ``make`` builds.
 
 What has run so far: the copy's bench (12 runs, ``test=events`` among them)
 and the locked bench (11 runs) pass on the patched RTL (``make
-eco-bench-check``, E2, E4, E5). On the release build's ECO database
-(``runs/release_1_2.rst``, fifth ECO run), sign-off's ``equiv`` and ``rtl``
+eco-bench-check``, E2, E4, E5). On the release build's signed-off ECO
+database (``runs/release_1_2.rst``, ninth ECO run, commit 8f77784; release
+run SIGNOFF PASS at commit 2cf46bc), sign-off's ``equiv`` and ``rtl``
 passed, with ``hresp`` and the slave's state among the 52 changed endpoints
 that the ECO found by proof (E1); ``gatesim`` ran the copy's bench, events
-test included, on the ECO netlist and passed (E1, E5), as did the locked
-bench on the ECO netlist (E4); ``frozen`` counted 393 cells added against a
-cone of 830 cells and 1,308 nets rerouted, and ``goals`` passed (E3). That
-database fails sign-off's ``routing`` and ``drc`` checks, so these runs
-cover the findings on a database that is not signed off.
+test included, on the ECO netlist and passed (24 of 24; E1, E5), as did the
+locked bench on the ECO netlist (E4); ``frozen`` counted 393 cells added
+against a cone of 830 cells and 1,385 nets rerouted, and ``goals`` passed
+(18 of 18; E3).
 
 .. list-table::
    :header-rows: 1

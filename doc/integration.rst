@@ -24,10 +24,15 @@ layout name the run that gave them. They were taken on the fourth release
 a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
 block and added no hold cell, because hold was met. The LEF, Liberty and SDC
 files in ``handoff/release_1_1/`` were rebuilt from that database. Release
-1.2, which adds the EVENTS register as an ECO on that database, is not signed
-off: its ECO database fails sign-off's routing and drc checks
-(``runs/release_1_2.rst``), so ``handoff/`` holds no views of it. Where this
-guide gives a release 1.2 figure, it names that database.
+1.2 (commit 2cf46bc) adds the EVENTS register as an ECO on that database. Its
+ECO database, built by ``make signoff THREADS=8`` at commit 8f77784 (the
+ninth run in ``runs/release_1_2.rst``), is signed off, and its LEF, Liberty
+and SDC files are in ``handoff/``. Its pins, outline, clocks, budgets and
+supplies are those of release 1.1 (sign-off's ``frozen`` check found no
+change to ports, pins, their order or the outline); what changes for the
+integrator is the EVENTS register, scan chain 2, and the timing models and
+constraints rebuilt from the ECO database. Where this guide gives
+a release 1.2 figure, it names that database.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.

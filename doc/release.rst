@@ -113,7 +113,7 @@ signoff/margao_etm.toml --record`` on the same database printed SIGNOFF PASS
 with 29 checks passed and nothing pending, and ``signoff run
 signoff/margao_etm.toml --release`` printed SIGNOFF PASS with 30 checks
 passed and 4 not applicable: frozen, antenna, levels and faults
-(``runs/release.txt``). The own checks passed on the same database, so
+(``runs/release_1_1.txt``). The own checks passed on the same database, so
 release 1.1 is signed off.
 
 What changed
@@ -288,16 +288,19 @@ Open items
 - The same two mutants in the whole design and two in the control logic
   survive as in release 1.0 (28 of 30 and 18 of 20 killed).
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds the EVENTS register at 0x020 as a functional ECO on the
 release 1.1 database. Its RTL, constraints and flow scripts are those of
 release 1.1, which stay locked, so ``make`` still rebuilds the release 1.1
 database exactly. The change lives in ``eco/events.patch`` (RTL, model,
 testbench, design list), which ``make`` applies to a copy of the sources in
-``build/eco/src``, and in the ECO stages of ``eco/``. Release 1.2 is not
-signed off, and no commit names it yet.
+``build/eco/src``, and in the ECO stages of ``eco/``. Release 1.2 is commit
+2cf46bc: on the database that ``make signoff THREADS=8`` built at commit
+8f77784 in a clean checkout (the later commits add only the committed views
+and the recorded figures), ``signoff run signoff/margao_etm_eco.toml
+--release`` printed SIGNOFF PASS (``runs/release.txt``).
 
 What changes
 ~~~~~~~~~~~~
@@ -314,8 +317,10 @@ What changes
   locked and stitches the new flops into chain 2 on an ungated configuration
   leaf. ``make eco-route`` routes the touched nets in a scratch session in
   which every other net's wires are held as fixed shapes, splices their
-  routing back, and checks the patch's area with the router's checker,
-  sending the nets of any marker of the patch to another round. ``make
+  routing back, and checks the patch's area with the router's checker. Where
+  markers of the patch remain, cleanup passes route the touched nets and the
+  markers' nets again with every other wire held, and the splice leaves out
+  the patches that the router adds far from the markers. ``make
   eco-final`` writes the final views and traces the chains, and ``make
   eco-gds`` the GDS.
 - Sign-off. ``signoff/margao_etm_eco.toml`` judges the ECO database with the
@@ -330,7 +335,8 @@ What changes
 Where it stands
 ~~~~~~~~~~~~~~~
 
-Release 1.2 is not signed off. The development run (``runs/eco_stage.rst``)
+Release 1.2 is signed off (ninth run of the release build, commit 8f77784,
+release run at commit 2cf46bc). The development run (``runs/eco_stage.rst``)
 took the ECO stages over the fourth release 1.1 build: 52 changed endpoints
 and 9 new registers, 393 cells added, and ``equiv``, ``rtl`` and ``frozen``
 passed on its placed database. In the release build
@@ -364,12 +370,23 @@ the own checks passing, twice. The ECO's route went through three forms:
   included, and every goal, and failed only ``routing`` (2 corner spacings,
   M2 and M3, between a rerouted and a kept net) and ``drc`` (1 M3.S.6 at the
   same place). Both router markers lie 0.03 um from an edge of the router
-  checker's tiles, where the stage's check had counted them as false markers;
-  it now judges every marker between two nets (after commit 74009f4), and
-  allows five passes.
+  checker's tiles, where the stage's check had counted them as false markers.
+- With the markers' neighbours routable too (eighth run, commit 5821a57), the
+  second pass took the markers from 5 to 17: the cleanup router adds RECT
+  patches to routable nets far from any marker, and does not check them for
+  corner spacing against held wires.
+- Far patches left out (ninth run, commit 8f77784): the splice of each
+  cleanup pass drops the patches that the router added more than 1.0 um from
+  the pass's markers and from their nets' other changes, and the check
+  leaves out a two-net marker only where it crosses a tile edge. One pass
+  took the markers of the patch from 103 to 0 (1,153 nets rerouted by the
+  stage, 1,385 by sign-off's count, 1,746 s). The base's sign-off printed
+  SIGNOFF PASS, the ECO's passed every check but ``rebuilt``, since its views
+  were not committed yet, and the locked bench and ``make own-checks-eco``
+  passed. With the views committed, ``--release`` on the same database
+  printed SIGNOFF PASS (30 passed).
 
-The ECO's views are built by ``make eco-handoff-views`` but are not in
-``handoff/``, since their database is not signed off.
+The ECO's views are in ``handoff/`` (``make eco-handoff``).
 
 Rebuilding
 ~~~~~~~~~~
@@ -380,14 +397,14 @@ Every release rebuilds from a clean checkout with an empty ``build/``:
 
    git checkout 6add02a && make signoff THREADS=8   # release 1.0, about 1.5 h
    git checkout fa2cc8c && make signoff THREADS=8   # release 1.1, about 2 h
-   git checkout main && make signoff THREADS=8      # release 1.1 base and the release 1.2 ECO, about 4 h
+   git checkout 2cf46bc && make signoff THREADS=8   # release 1.2: the release 1.1 base, then the ECO, about 3 h
 
 The third rebuilds the release 1.1 database with its own sign-off and own
 checks, then the ECO database with its sign-off, the locked bench on its
-netlist and ``make own-checks-eco``. Release 1.2 has no signed-off commit
-yet: its ECO stages fail while the route leaves markers of the patch (see
-Where it stands), and the ECO database of the fifth run is rebuilt by the
-route stage of commit b7678d4.
+netlist and ``make own-checks-eco``. In the ninth run the base stages took
+about 80 minutes at 8 threads, the ECO stages 37 minutes, and each sign-off
+about 20 minutes. The release run is then ``signoff run
+signoff/margao_etm_eco.toml --release``.
 
 Contents
 --------

@@ -813,6 +813,9 @@ in the logic of ``u_config``, only 97 survives, as before, and those on the
 terms of the gate enables (``write_now``, ``apply_commit`` and ``boundary``)
 are caught. Mutants that the tool proves equivalent, or sets aside because
 they act only in scan mode or on idle SRAM pins, are replaced by new draws.
+On the patched RTL of release 1.2 (the ECO configuration's release run at
+commit 2cf46bc) the benches catch 29 of 30 and 18 of 20; the survivors are 2,
+92 and 97 below (97 at line 256 of the patched ``etm_config.sv``).
 The table lists every mutant that has survived a run of the check and its
 answer. Numbers are those of ``mutants/mutants.csv`` in the latest run's
 output.

@@ -379,7 +379,7 @@ the two runs on the same database printed::
    signoff run signoff/margao_etm.toml --release --out build/signoff/release -j 7
    SIGNOFF PASS margao_etm: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release run's excerpt is ``runs/release.txt``, and the record's figures
+The release run's excerpt is ``runs/release_1_1.txt``, and the record's figures
 ``runs/signoff.csv``.
 
 Clock tree

@@ -10,6 +10,11 @@ checkout was then moved to commit 207d365 by a fast-forward pull, which left
 it clean, and ``make signoff THREADS=8`` ran from there, reusing the base
 stages, whose inputs had not changed.
 
+The signed-off build is the ninth run ("Ninth run: far patches left out",
+at the end of this record): commit 8f77784 built the ECO database, and the
+release run at commit 2cf46bc printed SIGNOFF PASS. The sections in between
+record the runs that did not pass, in order.
+
 Base
 ----
 
@@ -218,8 +223,8 @@ database (commit b7678d4, before the views had been committed)::
 
 .. figure:: 6_final_eco.png
 
-   The seventh run's ECO database (``make eco-image``; the fifth run's had
-   the same cells): the 393 new cells in green, beside the configuration and AHB logic (top), the shaper (left of
+   The ninth run's ECO database (``make eco-image``, commit 8f77784; the
+   fifth and seventh runs' had the same cells): the 393 new cells in green, beside the configuration and AHB logic (top), the shaper (left of
    centre) and the I/Q delay (right).
 
 Sixth run: rounds with the router's checker
@@ -372,3 +377,194 @@ stage's last check. A fourth pass run by hand with the 6 nets of those three
 markers (59 s) left 3: the first again and two new ones on its neighbours
 (``_01740_`` and ``_01746_``; ``_00910_`` and ``bank0_wdata[2]``). The route
 stage after commit 74009f4 allows five passes; it has not been run through.
+
+Eighth run: neighbours made routable (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 5821a57, in ``make signoff THREADS=8`` on a new release build (every
+stage rebuilt from the commit). The base's sign-off printed SIGNOFF PASS
+(29 passed, with the build 4 figures: 38.114 mW, +12.9 ps setup at SS,
++6.4 ps hold at FF) and ``make own-checks`` ended with exit 0. The ECO's
+patch and placement equal the fifth run's (322 cells and 9 registers to add,
+306 taps). The route stage's later cleanup passes made routable, besides the
+markers' nets, every net with wiring within 1.0 um of a marker (clock nets
+and nets of over 40 pins left held), and kept the round's earlier later
+passes' nets routable.
+
+.. list-table:: Route stage, eighth run
+   :header-rows: 1
+
+   * - step
+     - markers of the patch in the check
+     - nets rerouted
+   * - scratch route (642 s, 0 markers of its own)
+     - 104
+     - 1,076
+   * - cleanup pass 1: 92 kept nets routable
+     - 5 (4 of them not across a tile edge)
+     - 1,153
+   * - cleanup pass 2: 10 markers' nets and 267 neighbours routable
+     - 17
+     - 1,185
+
+The stage was stopped in its third pass. Pass 2's router reported 0 markers
+of its own, and its splice counted 50 of the 277 routable nets as changed. A
+statement-by-statement comparison of those 50 nets' wiring before and after
+the pass (a script run by hand, not in the repository) found:
+
+- most of them differed only by one RECT patch that the router added, up to
+  27 um from any marker, and some only by the order of their statements;
+- 9 of the 17 new markers stood on such a patch (for instance
+  ``net1962`` at 88.63, 62.51 um and ``bank0_wdata[2]`` at 82.76, 70.44 um,
+  where the fourth pass run by hand on the seventh run's database had also
+  made a marker);
+- four neighbours (``net1958``, ``net2270``, ``net2271``, ``net2274``) were
+  rerouted over 2 to 13 um, 9 to 17 um from the markers, and ``net2274``
+  carried 2 of the new markers;
+- the marker between ``_01662_`` and ``_01740_``, whose box crosses the tile
+  edge at x = 79.8 um, stayed although both nets were routable, and neither
+  net changed.
+
+The cleanup router does not check corner spacing against held wires (the
+scratch route's notes), so each patch or reroute away from the markers can
+make a new marker there. Commit 8f77784 therefore drops, in the splice of a
+cleanup pass, every patch that the router added more than 1.0 um from the
+pass's markers and from its net's other changes (on this run's pass 2, 42
+patches, and 16 changed nets instead of 50), keeps a net's old entry where
+only its statements' order changed, makes only the markers' nets routable
+in the later passes again, and allows six passes. Its marker check leaves
+out a two-net marker only where its box crosses a tile edge: sign-off's
+router check did not report such a marker (``_01662_`` and ``_01740_``) on
+the seventh run's database, and did report the two at 0.023 and 0.03 um
+from an edge.
+
+Ninth run: far patches left out (signed off)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 8f77784, ``make signoff THREADS=8`` in the same release build, which
+reused every base stage and the ECO's source, synthesis, patch and placement
+(their inputs had not changed) and reran the route stage and all after it.
+The base stages of this build were run at commit 53f7a5b from an empty
+``build/`` (137 s synthesis, 414 s placement, 1,226 s clock tree, 297 s
+global route, 2,515 s detailed route, 132 s hold ECO).
+
+.. list-table:: Route stage, ninth run
+   :header-rows: 1
+
+   * - step
+     - markers of the patch in the check
+     - nets rerouted
+   * - scratch route (775 s, 0 markers of its own)
+     - 103 (354 more at tile edges)
+     - 1,076
+   * - cleanup pass 1: 1,076 touched and 92 kept nets routable; 8 far
+       patches left out of the splice
+     - 0 (3 markers between kept nets alone, the base's; 446 at tile edges)
+     - 1,153 (77 kept nets rewired)
+
+The stage took 1,746 s, with two checks of 124 and 162 s. The final stage
+(95 s) traced the chains (chain 2 at 643 flops with the three flags, the
+others as in the base) and timed the patched block on its extracted
+parasitics at +12.7 ps of setup slack at SS and +3.6 ps of hold slack at FF;
+the EVENTS flops are clocked at 307.1 to 307.3 ps at SS against a register
+mean of 295.4 ps (11.7 to 11.9 ps, within the 20 ps that the ECO asks for).
+
+In the same ``make signoff``:
+
+- the base's sign-off printed ``SIGNOFF PASS margao_etm: 29 passed`` with the
+  build 4 figures, and ``make own-checks`` ended with exit 0;
+- ``make eco-handoff`` copied the ECO's views into the build's ``handoff/``
+  while the ECO stages ended; they were not committed yet, so the ECO's
+  sign-off printed ``SIGNOFF FAIL margao_etm_eco: 29 passed; failed:
+  rebuilt`` (``there is no file handoff/margao_etm.lef`` among the committed
+  files), with ``routing`` (0 router violations, 0 opens, 0 shorts) and
+  ``drc`` (0 violations of the 258 rules run) passed;
+- the locked release 1.1 bench passed on the ECO netlist (exit 0), and
+  ``make own-checks-eco`` ended with exit 0.
+
+The views were committed unchanged (commit 0cef45b), and the build's
+checkout was moved there by a fast-forward pull, which left it clean. On the
+same database, ``signoff run signoff/margao_etm_eco.toml --release --out
+build/signoff/eco_release -j 8`` then failed only ``record``
+(``runs/signoff.csv has no row for margao_etm_eco``: the ``--record`` run's
+rows were in the build's checkout, not committed). With those 21 rows
+committed (commit 2cf46bc) and the checkout pulled there, the same command
+printed::
+
+   SIGNOFF PASS margao_etm_eco: 31 passed; not applicable: antenna, levels, faults
+
+(excerpt in ``runs/release.txt``). Its mutant check caught 29 of 30 and 18 of
+20 on the patched RTL; the survivors are 2, 92 and 97 of the verification
+guide's table (97 at line 256 of the patched ``etm_config.sv``).
+
+.. list-table:: Base and ECO sign-off figures, ninth run
+   :header-rows: 1
+
+   * - figure
+     - base (release 1.1 database)
+     - ECO (release 1.2)
+     - release 1.2 goal
+   * - ``power_mw``
+     - 38.11
+     - 38.16
+     - 39.5
+   * - ``macro_power_mw``
+     - 11.09
+     - 11.09
+     - 11.5
+   * - ``clock_power_mw``
+     - 3.57
+     - 3.57
+     - 3.79
+   * - ``leakage_power_mw``
+     - 0.616
+     - 0.618
+     - 0.654
+   * - register insertion at SS
+     - 295.0 ps
+     - 295.4 ps
+     - 307 ps
+   * - ``clock_skew_ns``
+     - 0.0519
+     - 0.0517
+     - 0.056
+   * - setup slack at SS
+     - +12.9 ps
+     - +12.7 ps
+     - >= +10 ps
+   * - hold slack (FF)
+     - +6.4 ps
+     - +3.6 ps
+     - >= 0
+   * - ``cells_added`` (patched netlist's cones: 830 cells)
+     - 
+     - 393
+     - 500
+   * - ``nets_rerouted``
+     - 
+     - 1,385
+     - 1,500
+   * - ``cells_moved``
+     - 
+     - 0
+     - 0
+   * - cells removed
+     - 
+     - 243
+     - 
+   * - wire length
+     - 181,632 um
+     - 183,362 um
+     - 
+   * - IR drop
+     - 
+     - 0.85% (5.96 mV)
+     - 
+   * - mutants killed (all, control)
+     - 
+     - 96.7%, 90.0%
+     - 
+
+The route stage counts 1,153 rerouted nets and sign-off's ``frozen`` counts
+1,385. The difference (232, as in the seventh run) has not been traced net
+by net; the goal is judged on sign-off's count.

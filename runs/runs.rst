@@ -241,3 +241,25 @@ cell means the stage that gives the figure was not reached.
      - 51,003
      - 6,783.8
      - ``release_1_2.rst``
+   * - release 1.2 build, ECO eighth run (neighbours routable), ``make signoff``, stopped
+     - 5821a57
+     - base SIGNOFF PASS (29 passed); ECO route stopped in cleanup pass 3 (17 markers of the patch)
+     - 
+     - 
+     - 
+     - 
+     - 17 markers of the patch
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - release 1.2 build, ECO ninth run (far patches left out), ``make signoff`` and ``--release``
+     - 8f77784 (build), 2cf46bc (release run)
+     - base SIGNOFF PASS (29 passed); ECO SIGNOFF PASS (31 passed, ``--release``)
+     - 12.7
+     - 0
+     - 3.6
+     - 0
+     - 0 router markers, 0 deck markers
+     - 51,003
+     - 6,783.8
+     - ``release_1_2.rst``, ``release.txt``

@@ -24,32 +24,35 @@ fourth release 1.1 build) built its database, and once its hand-off views
 were committed and the pending list emptied (fa2cc8c, no flow input
 changed), `signoff run signoff/margao_etm.toml --record` printed SIGNOFF PASS
 on that database and `--release` printed SIGNOFF PASS too
-([record](runs/release_1_1.rst), [release run](runs/release.txt),
+([record](runs/release_1_1.rst), [release run](runs/release_1_1.txt),
 [release notes](doc/release.rst)). Later commits change only records and
 documents.
 
 Release 1.2 adds the EVENTS register (offset 0x020: SATURATED,
 SLEW_LIMITED and RANGE_CLIPPED, write 1 to clear) as a functional ECO on the
 routed release 1.1 database, with the release 1.1 RTL, constraints and flow
-left as they are. It is **not signed off**. The patch (`eco/events.patch`)
-passes the copy's bench, and the locked release 1.1 bench passes unchanged on
-the patched RTL. In the release build ([record](runs/release_1_2.rst)),
-`make signoff THREADS=8` rebuilt the release 1.1 database to the same figures
-and its sign-off printed SIGNOFF PASS. The ECO stages then placed 393 cells
-with no start cell moved, routed the 1,076 touched nets in a scratch session
-that holds every other wire, and cleaned the markers that this leaves against
-kept wires in three passes that make the markers' nets routable (commit
-74009f4). On that ECO database sign-off passed 28 checks, among them
-`frozen`, `rebuilt`, `equiv`, `rtl`, `gatesim`, `power`, `slack` and all 18
-goals, the locked bench passed on its netlist and `make own-checks-eco`
-passed on it, but `routing` (2 corner spacings between rerouted and kept
-nets) and `drc` (1 corner-to-corner marker at one of them) failed. The
-ECO's views are therefore not in `handoff/` ([record](runs/release_1_2.rst),
-[ECO development record](runs/eco_stage.rst), [release notes](doc/release.rst)).
+left as they are. It is **signed off** at commit 2cf46bc. The patch
+(`eco/events.patch`) passes the copy's bench, and the locked release 1.1
+bench passes unchanged on the patched RTL. In the release build
+([record](runs/release_1_2.rst), ninth run), `make signoff THREADS=8` at
+commit 8f77784 rebuilt the release 1.1 database to the same figures, and its
+sign-off printed SIGNOFF PASS. The ECO stages then placed 393 cells with no
+start cell moved, routed the 1,076 touched nets in a scratch session that
+holds every other wire, and cleaned the markers that this leaves against kept
+wires in one cleanup pass. On that ECO database sign-off passed every check
+but `rebuilt`, whose views were not committed yet; the locked bench passed on
+its netlist and `make own-checks-eco` passed on it. With the views committed
+(0cef45b) and the figures recorded (2cf46bc), `signoff run
+signoff/margao_etm_eco.toml --release` on the same database printed SIGNOFF
+PASS ([release run](runs/release.txt), [ECO development
+record](runs/eco_stage.rst), [release notes](doc/release.rst)). Later
+commits change only records and documents.
 
 ## Targets
 
-The targets below are those of release 1.1, the signed-off release. Layout
+The targets below are those of release 1.1, on the release 1.1 database,
+which release 1.2 keeps as its base; the release 1.2 goals follow in their
+own table. Layout
 figures are from the sign-off run on the fourth release 1.1 build
 (commit b993c8a, `make signoff THREADS=8`, [record](runs/release_1_1.rst)),
 its own checks and its own clock report; bench figures hold for every commit
@@ -96,10 +99,10 @@ stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 
 ### Release 1.2 targets
 
-Measured on the release build's ECO database (seventh ECO run, commit
-74009f4, `make signoff THREADS=8`: the ECO's sign-off with `--record` and
-`make own-checks-eco`, [record](runs/release_1_2.rst)). That database is not
-signed off: sign-off's `routing` and `drc` failed on it.
+Measured on the release build's signed-off ECO database (ninth ECO run,
+commit 8f77784, `make signoff THREADS=8`: the ECO's sign-off with `--record`
+and `make own-checks-eco`, [record](runs/release_1_2.rst); the `--release`
+run at commit 2cf46bc gave the same figures).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -107,12 +110,13 @@ signed off: sign-off's `routing` and `drc` failed on it.
 | insertion and skew at SS | at most 307 ps and 56 ps | 295.4 ps and 51.7 ps (release 1.1: 295.0 and 51.9) | ECO sign-off `clocks`, `goals` |
 | setup at SS, hold at FF | at least +10 ps, met | +12.7 ps, +3.6 ps (release 1.1: +12.9, +6.4) | ECO sign-off `slack`, `goals` |
 | cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells; 243 removed | ECO sign-off `frozen`, `goals` |
-| nets rerouted | at most 1,500 | 1,389 by sign-off's count (1,157 routed by the stage) | ECO sign-off `frozen`, `goals` |
+| nets rerouted | at most 1,500 | 1,385 by sign-off's count (1,153 routed by the stage) | ECO sign-off `frozen`, `goals` |
 | start cells moved | 0 | 0 | ECO sign-off `frozen`, `make eco-place` |
 | SLVT share | at most 15.2% | 9.2% (4,684 of 51,003) | `make own-checks-eco` (`loop-vt-check`) |
 | function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs of the copy's bench and 11 of 11 locked runs on the patched RTL; both benches pass on the ECO netlist | `make eco-bench-check`, ECO sign-off `gatesim`, locked `gatesim` |
 | equivalence | the routed block equals the patched synthesis | PASS | ECO sign-off `equiv`, `rtl` |
-| routing and DRC | clean | **fail**: 2 router markers (corner spacing on M2 and M3) and 1 deck marker (M3.S.6), between rerouted and kept nets | ECO sign-off `routing`, `drc` |
+| routing and DRC | clean | 0 router violations, opens and shorts; 0 deck markers | ECO sign-off `routing`, `drc` |
+| hand-off views | equal to a rebuild | LEF, Liberty at SS/TT/FF, SDC of both modes at each corner in `handoff/`, rebuilt from the ECO database | ECO sign-off `rebuilt` |
 
 ## Using it
 
@@ -201,29 +205,30 @@ the review findings; constraints for both modes; flow to GDS with scan chains
 ordered by clock leaf, a clock tree with the I/Q delay gate split into seven
 copies, no dummy loads and the SRAM gates fed through buffers of their own,
 routing and an ECO stage with leakage recovery; power grid with its own
-straps over each SRAM; release 1.0 and release 1.1 signed off, with every
-release 1.1 goal met and nothing pending; hand-off views rebuilt from the
-release 1.1 database, and integration notes (`doc/release.rst`). For release
-1.2: EVENTS specified, patched into a copy of the RTL, model and bench, and
-tested there; ECO stages that find the changed endpoints by proof, copy the
-changed cones back to proved taps, place, repair and stitch the new cells,
-route the touched nets in a scratch session and clean the markers left
-against kept wires; on the release build's ECO database every ECO sign-off
-check but `routing` and `drc`, every release 1.2 goal, the locked bench and
-the own checks (`make own-checks-eco`) pass.
+straps over each SRAM; release 1.0, release 1.1 and release 1.2 signed
+off, with every goal met and nothing pending; hand-off views of release 1.1
+in `handoff/release_1_1/` and of release 1.2 in `handoff/`, and integration
+notes (`doc/release.rst`, `doc/integration.rst`). For release 1.2: EVENTS
+specified, patched into a copy of the RTL, model and bench, and tested there;
+ECO stages that find the changed endpoints by proof, copy the changed cones
+back to proved taps, place, repair and stitch the new cells, route the
+touched nets in a scratch session and clean the markers left against kept
+wires in cleanup passes; the base and ECO sign-offs, the locked bench on the
+ECO netlist and the own checks (`make own-checks`, `make own-checks-eco`)
+pass in one `make signoff`.
 
 Open:
-- Release 1.2 is not signed off. On the release build's ECO database
-  (seventh run, commit 74009f4), sign-off's `routing` fails on 2 corner
-  spacings between rerouted and kept nets (M2, M3) and `drc` on 1 M3.S.6 at
-  one of them. Both lie 0.03 um from an edge of the router checker's tiles,
-  where the route stage's own check then counted every marker as a false
-  one; the check now leaves out only single-net markers there, and the stage
-  allows five cleanup passes. A fourth pass run by hand on those markers
-  cleared them and made two new ones on neighbouring nets, so the stage may
-  still fail. The changed stage has not been run through. No ECO
-  `--release` run, no ECO views in `handoff/`, and no renewed
-  `runs/release.txt` (it still holds the release 1.1 run).
+- The ECO route stage's cleanup rests on two findings about the router that
+  are worked around, not mended: the cleanup router does not check corner
+  spacing against held wires, so the splice leaves out the patches that it
+  adds more than 1.0 um from the markers; and a bare `drt::check_drc` reports
+  false markers at its tile edges, so the stage's check leaves out
+  single-net markers within 0.04 um of an edge and two-net markers across
+  one. Sign-off's `routing` and `drc` passed on the database that this
+  made, but a different patch could meet a real marker that the filter
+  leaves out; sign-off would then fail it.
+- The route stage counts 1,153 rerouted nets and sign-off's `frozen` counts
+  1,385 (goal 1,500); the difference has not been traced net by net.
 - The incremental router on the whole block (third and fourth ECO runs) left
   179 to 193 markers that rerouting the nets around them did not change, and
   its later iterations did no work.
