@@ -384,7 +384,9 @@ the own checks passing, twice. The ECO's route went through three forms:
   SIGNOFF PASS, the ECO's passed every check but ``rebuilt``, since its views
   were not committed yet, and the locked bench and ``make own-checks-eco``
   passed. With the views committed, ``--release`` on the same database
-  printed SIGNOFF PASS (30 passed).
+  printed SIGNOFF PASS (31 passed), and ``make signoff THREADS=8`` at commit
+  36441e5 printed SIGNOFF PASS for both configurations with every own check
+  passing.
 
 The ECO's views are in ``handoff/`` (``make eco-handoff``).
 

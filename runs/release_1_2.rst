@@ -493,7 +493,14 @@ printed::
 
    SIGNOFF PASS margao_etm_eco: 31 passed; not applicable: antenna, levels, faults
 
-(excerpt in ``runs/release.txt``). Its mutant check caught 29 of 30 and 18 of
+(excerpt in ``runs/release.txt``). After a fast-forward pull to commit
+36441e5 (records and documents only), ``make signoff THREADS=8`` in the same
+checkout found every stage up to date and ran both sign-offs and the own
+checks again: ``SIGNOFF PASS margao_etm: 29 passed``, ``SIGNOFF PASS
+margao_etm_eco: 30 passed`` (``--record``, ``rebuilt`` included; the 21
+figures it wrote to ``runs/signoff.csv`` equal the committed ones), ``make
+own-checks`` and ``make own-checks-eco`` with exit 0, and the locked bench on
+the ECO netlist with exit 0. Its mutant check caught 29 of 30 and 18 of
 20 on the patched RTL; the survivors are 2, 92 and 97 of the verification
 guide's table (97 at line 256 of the patched ``etm_config.sv``).
 

@@ -45,8 +45,10 @@ its netlist and `make own-checks-eco` passed on it. With the views committed
 (0cef45b) and the figures recorded (2cf46bc), `signoff run
 signoff/margao_etm_eco.toml --release` on the same database printed SIGNOFF
 PASS ([release run](runs/release.txt), [ECO development
-record](runs/eco_stage.rst), [release notes](doc/release.rst)). Later
-commits change only records and documents.
+record](runs/eco_stage.rst), [release notes](doc/release.rst)). At commit
+36441e5, `make signoff THREADS=8` on the same build then printed SIGNOFF PASS
+for both configurations, with every own check passing. Later commits change
+only records and documents.
 
 ## Targets
 
