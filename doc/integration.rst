@@ -267,8 +267,9 @@ outputs reach their safe code. A transfer on the bus is always answered:
    * - event
      - response
    * - from 4 ``hclk`` edges after ``rst_n`` falls until 4 after it rises
-     - ERROR for every access that needs the core
-   * - ``hresetn`` low
+     - ERROR for every access that needs the core and is sent to it, or
+       waits for it, in that time
+   * - ``hresetn`` low, from the first ``hclk`` edge after power-up
      - the slave is idle with ``hreadyout`` high
    * - 40 ``hclk`` cycles after the slave's release from ``hresetn``
      - wait states, then the access is executed
@@ -296,8 +297,9 @@ read EVENTS, then write the value that you read to clear exactly the flags
 that you saw, since an event at the edge of the clear sets its flag again.
 Only ``rst_n`` clears them; ``hresetn`` and ENABLE = 0 keep them. After a
 reset or a start with FLOOR more than SLEW away from the first target, expect
-SLEW_LIMITED, because the output starts at FLOOR. RANGE_CLIPPED counts only from the twelfth sample after a
-reset or a start (at ``FD_TAPS`` = 4), once the filters hold no reset zeros.
+SLEW_LIMITED, because the output starts at FLOOR. RANGE_CLIPPED ignores the
+first 12 samples after a reset or a start (at ``FD_TAPS`` = 4), while the
+filters still hold reset zeros.
 Avoid clearing EVENTS across a short ``hresetn`` pulse: the write can then
 execute twice, about 110 ``clk`` edges apart, and an event between the two
 is lost. Release 1.1 answers 0x020 with ERROR, so software can tell the two

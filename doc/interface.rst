@@ -250,7 +250,8 @@ high, then both high) when:
 - the offset is not in the table above (FD_COEF beyond ``FD_TAPS`` included,
   and EVENTS in release 1.1);
 - it writes STATUS;
-- the core is in reset, or enters reset while the access waits.
+- the core is in reset when the access is sent to it, or enters reset while
+  it waits for the core.
 
 Every other access is answered OKAY once the core has executed it. IDLE and
 BUSY transfers get a zero-wait OKAY and do nothing. Accesses that need the
@@ -280,6 +281,8 @@ A COMMIT or ENABLE that reaches the core before boundary 64k takes effect at
   core edge 64k + 1, processed exactly as after a reset (fill from zero, errors
   at one half, slew register at the applied FLOOR, pointer at zero, delay line
   empty).
+- ENABLE written 1 while the datapath runs, or 0 while it is stopped, changes
+  nothing.
 
 The safe code is every ``sm_enable`` bit low, ``dac_valid`` low and ``dac_i``
 and ``dac_q`` zero. The outputs also carry it from a reset or start until the
@@ -299,20 +302,24 @@ Resets
        reset values; the table contents are kept. Outputs go to the safe
        code within 4 ``clk`` edges of the fall and stay there until the
        first sample after reset arrives.
-     - Accesses that need the core get ERROR from 4 ``hclk`` edges after the
-       fall until 4 ``hclk`` edges after ``rst_n`` rises. An access waiting for
-       the core when ``rst_n`` falls gets ERROR.
+     - Accesses that need the core get ERROR if they are sent to it from 4
+       ``hclk`` edges after the fall until 4 ``hclk`` edges after ``rst_n``
+       rises. An access waiting for the core when ``rst_n`` falls gets
+       ERROR.
    * - ``hresetn`` alone
      - Keeps running and keeps its registers and EVENTS flags. A command in
        flight completes.
-     - The slave returns to idle; ``hreadyout`` is high while ``hresetn`` is
-       low (except in the edge of the fall, if an address phase ended at the
-       edge before it). No command is sent until the acknowledge has been low for 40
-       ``hclk`` cycles after the slave's release; an access in that time takes
-       wait states.
+     - The slave returns to idle. From the first ``hclk`` edge after
+       power-up, ``hreadyout`` is high while ``hresetn`` is low (except in the
+       edge of the fall, if an address phase ended at the edge before it).
+       No command is sent until the acknowledge has been low for 40 ``hclk``
+       cycles after the slave's release; an access in that time takes wait
+       states.
    * - ENABLE written 0
      - Datapath held in reset, then its clock stopped; outputs safe. The
        EVENTS flags are kept, and none is set until the datapath runs again.
+       An event whose flag edge is core edge 64k + 1, where the datapath
+       reset takes effect, still sets its flag.
      - Normal.
 
 Where requests meet
@@ -367,7 +374,10 @@ Where requests meet
        after the rise), then executes normally.
    * - access in the first cycle after ``hresetn`` ends
      - Its address phase is kept, ``hreadyout`` stays low, and it executes
-       once the slave is released and the guard has passed.
+       once the slave is released and the guard has passed. If ``rst_n``
+       pulses before the guard has passed, the access is executed if the
+       slave sees the core out of reset when the guard ends, and answered
+       ERROR otherwise.
    * - ENABLE and table or EVENTS access
      - Independent: the table can be written and read, and EVENTS read and
        cleared, with the datapath stopped.

@@ -411,9 +411,9 @@ first clock edge at which the core's synchronous logic is out of reset, and
 the frame boundaries are core edges 0, 64, 128 and so on. A COMMIT or ENABLE
 that the core receives before core edge 64k is applied at 64k. The datapath
 starts one edge after a boundary: after ``rst_n`` (ENABLE resets to 1) at core
-edge 1, and after an ENABLE written 1 at core edge 64k + 1. Datapath edge e is
-therefore core edge 64k + 1 + e, and datapath edges 64m are again one edge
-after a boundary.
+edge 1, and after an ENABLE written 1 while stopped at core edge 64k + 1.
+Datapath edge e is therefore core edge 64k + 1 + e, and datapath edges 64m are
+again one edge after a boundary.
 
 ENABLE written 0 and applied at boundary 64k resets the datapath at core edge
 64k + 1, so that the outputs carry the safe code (every ``sm_enable`` and
@@ -527,7 +527,7 @@ the oldest history word holds a z1, which is free of reset zeros six samples
 before z0, so the count grows with the oldest z0 word,
 floor((FD_TAPS - 1) / 2), and not with the depth of the history,
 floor(FD_TAPS / 2). The count restarts at every release of the datapath
-reset, after ``rst_n`` and after ENABLE is written 1.
+reset, after ``rst_n`` and after ENABLE is written 1 while stopped.
 
 I/Q delay
 ---------
@@ -719,9 +719,10 @@ four ``hclk`` edges between the rise of ``hresetn`` and the slave's release is
 therefore kept: the slave holds ``hreadyout`` low for its data phase and
 executes it once released and past the guard.
 
-``hreadyout`` is high while ``hresetn`` is low, as AHB-Lite requires. It is
-forced by the first stage pair of the reset synchronizer, which follows
-``hresetn`` at once, and not by the retimed reset, which lags by two edges.
+From the first ``hclk`` edge after power-up, ``hreadyout`` is high while
+``hresetn`` is low, as AHB-Lite requires. It is forced by the first stage pair
+of the reset synchronizer, which follows ``hresetn`` at once, and not by the
+retimed reset, which lags by two edges.
 Only an address phase that ends while that flag is set pulls ``hreadyout``
 low, so that its data phase waits for the release.
 
