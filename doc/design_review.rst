@@ -424,8 +424,10 @@ against a cone of 830 cells and 1,385 nets rerouted, and ``goals`` passed
        cleared and never seen. The specification's rule that every command
        is idempotent no longer holds.
      - medium
-     - The specification and the interface description state that such a
-       write can execute twice and lose the events between the two
-       executions. The slave is not changed.
+     - The slave sends a command to the core only three ``hclk`` edges after
+       taking its word, and drops it if its retimed reset is set at any of
+       them. The first start of a restarted access never reaches the core,
+       so the write executes once, after the guard.
      - ``test=events`` with a short ``hresetn`` pulse on an EVENTS write and
-       an event between the two executions, outcome as stated.
+       an event before the guard, which the held write clears; the copy's
+       ``test=reset_bus`` with writes cut off by ``hresetn``.

@@ -284,9 +284,9 @@ Registers
 
 The register map, the responses and the wait states are specified in the
 Registers section of the margao-etm interface. Only word accesses are
-supported. A register or table access takes about 5 ``hclk`` cycles and a
-COMMIT or ENABLE up to 64 ``clk`` cycles more, so your bus must accept wait
-states.
+supported. A register or table access takes 8 to 10 wait states, at most 11
+with a ``clk`` period of 1.2 ns, and a COMMIT or ENABLE up to 64 ``clk`` cycles
+more, so your bus must accept wait states.
 
 From release 1.2 on, EVENTS at 0x020 tells your software whether its table,
 FLOOR, SLEW and fractional-delay coefficients drive the datapath into its
@@ -299,10 +299,7 @@ Only ``rst_n`` clears them; ``hresetn`` and ENABLE = 0 keep them. After a
 reset or a start with FLOOR more than SLEW away from the first target, expect
 SLEW_LIMITED, because the output starts at FLOOR. RANGE_CLIPPED ignores the
 first 12 samples after a reset or a start (at ``FD_TAPS`` = 4), while the
-filters still hold reset zeros.
-Avoid clearing EVENTS across a short ``hresetn`` pulse: the write can then
-execute twice, about 110 ``clk`` edges apart, and an event between the two
-is lost. Release 1.1 answers 0x020 with ERROR, so software can tell the two
+filters still hold reset zeros. Release 1.1 answers 0x020 with ERROR, so software can tell the two
 releases apart by a read of EVENTS.
 
 Supplies

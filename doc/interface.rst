@@ -256,8 +256,8 @@ high, then both high) when:
 Every other access is answered OKAY once the core has executed it. IDLE and
 BUSY transfers get a zero-wait OKAY and do nothing. Accesses that need the
 core (all registers but ERROR cases) take wait states: a register or table
-access about 5 ``hclk`` cycles, a COMMIT or ENABLE up to 64 ``clk`` cycles
-more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
+access 8 to 10, at most 11 with a ``clk`` period of 1.2 ns, and a COMMIT or
+ENABLE up to 64 ``clk`` cycles more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
 of single accesses.
 
 Timing of COMMIT and ENABLE
@@ -311,8 +311,8 @@ Resets
        flight completes.
      - The slave returns to idle. From the first ``hclk`` edge after
        power-up, ``hreadyout`` is high while ``hresetn`` is low (except in the
-       edge of the fall, if an address phase ended at the edge before it).
-       No command is sent until the acknowledge has been low for 40 ``hclk``
+       edge of the fall, if an address phase ended at the edge before it;
+       that access is dropped). No command is sent until the acknowledge has been low for 40 ``hclk``
        cycles after the slave's release; an access in that time takes wait
        states.
    * - ENABLE written 0
@@ -353,16 +353,17 @@ Where requests meet
        executed and answered OKAY, or ERROR if the slave sees the reset
        before the acknowledge.
    * - a command and ``hresetn``
-     - The command completes in the core; the bus sees no response. The first
-       access after the slave's release is executed only after the guard, and
-       its response is its own.
-   * - an EVENTS write and a short ``hresetn`` pulse
+     - The slave sends a command to the core three ``hclk`` edges after it
+       takes the command word, and drops it if it sees ``hresetn`` before
+       then. A command taken at or after the fall of ``hresetn`` is never
+       sent, whatever the phase of the fall, and one already sent completes
+       in the core. The target therefore holds its old value or the written
+       one, and the bus sees no response. The first access after the slave's
+       release is executed only after the guard, and its response is its own.
+   * - a short ``hresetn`` pulse
      - Where the master restarts before the slave's retimed reset has acted,
-       the write can execute twice, before the retimed reset and again after
-       the guard, about 110 core edges later. An event between the two
-       executions sets its flag, and the second execution clears it again,
-       so that event is lost. Every other command ends in the same state
-       however often it executes.
+       the slave holds the restarted access and executes it once, after the
+       guard.
    * - an EVENTS write and an event at the same core edge
      - The event wins: its flag is set after that edge, whether or not the
        write cleared it.

@@ -681,11 +681,21 @@ stable while they cross. Writes, reads, COMMIT and ENABLE therefore take effect
 in bus order. The slave inserts wait states while a command is outstanding and
 keeps no copy of any core value.
 
-Command timing. The core samples the request through two flip-flops, executes
-the command and raises the acknowledge. A register or table command is
+Command timing. The slave raises the request three ``hclk`` edges after it
+takes the command word. The core samples the request through two flip-flops,
+executes the command and raises the acknowledge. A register or table command is
 executed at the first core edge after the synchronized request is seen. A
 COMMIT or ENABLE is executed at the next frame boundary, so the acknowledge can
 wait up to 64 core edges.
+
+Commands cut off by ``hresetn``. A master in reset drives undefined write data
+from the fall of ``hresetn``, and the slave sees the fall only through its
+retimed reset, two to three ``hclk`` edges later. The slave therefore drops a
+command whose retimed reset is set at any of the three edges between taking
+its word and raising its request. A command taken at or after the fall is
+never sent, whatever the phase of the fall, so a write that ``hresetn`` cuts
+off leaves its target with the old or the written value. A command sent before
+the slave sees the fall completes in the core.
 
 Core reset seen from the slave. A flag that the core is in reset is set
 asynchronously by ``rst_n`` and released through two ``hclk`` flip-flops
@@ -724,18 +734,20 @@ From the first ``hclk`` edge after power-up, ``hreadyout`` is high while
 of the reset synchronizer, which follows ``hresetn`` at once, and not by the
 retimed reset, which lags by two edges.
 Only an address phase that ends while that flag is set pulls ``hreadyout``
-low, so that its data phase waits for the release.
+low, so that its data phase waits for the release. In the cycle of the fall,
+an address phase that ended at the edge before it also holds ``hreadyout`` low
+until the next edge, and its access is dropped.
 
 Short pulses of ``hresetn``. A master and an interconnect that restart before
 the slave's retimed reset has acted can start a transfer while the slave still
 holds ``hreadyout`` low for an older one. The slave takes ``hready`` high
 against its own wait state as that restart: it drops the old access and holds
-the new one behind the guard. An access caught this way can reach the core
-once before the retimed reset and again after the guard, about 110 core edges
-(100 ns) later. Executed twice, every command but an EVENTS write ends in the
-same state. An EVENTS write is not idempotent: its second execution clears
-again each flag written as 1, so an event that set one of those flags between
-the two executions is lost.
+the new one behind the guard. A restarted access that the slave starts before
+its retimed reset has acted is dropped within the three edges before its
+request, kept, and executed once after the guard. A glitch that falls and
+rises within the resolving time of the synchronizer's first stage, just ahead
+of an ``hclk`` edge, can delay the retimed reset by one more edge. An access
+whose address phase ends at that edge is then dropped and answered OKAY.
 
 Scan and clock gating
 ---------------------

@@ -225,7 +225,9 @@ its run needs fails the run.
 Release 1.2 adds EVENTS through ``eco/events.patch``, which ``make
 eco-source`` applies to a copy of the sources in ``build/eco/src``. The copy's
 testbench is the locked one with an include of ``tb/margao_etm_events.svh``
-and one dispatch line, and its design list adds a twelfth run. The locked
+and one dispatch line, and its design list adds a twelfth run. Its master
+also drives new ``hwdata`` from each fall of ``hresetn``, as a master in reset
+may, and its ``reset_bus`` run adds writes that ``hresetn`` cuts off. The locked
 testbench itself also runs unchanged on the patched RTL (``make
 eco-bench-check``) and on the ECO netlist (``make signoff``).
 
@@ -251,12 +253,23 @@ eco-bench-check``) and on the ECO netlist (``make signoff``).
        a clear during a saturation on every sample reads back set, and 12
        read and clear pairs raced against a single event must each find the
        flag set exactly once, both outcomes appearing. A clear of
-       SLEW_LIMITED caught by a 1 ns ``hresetn`` pulse executes twice, and the
-       slew event between the two executions is lost. 0x018 and 0x01C still
+       SLEW_LIMITED caught by a 1 ns ``hresetn`` pulse is held through the
+       guard and clears the slew event that comes before it. 0x018 and 0x01C still
        give ERROR, byte, halfword and misaligned EVENTS accesses give ERROR
        and clear nothing, and EVENTS word reads end OKAY with no half ERROR on
        ``hresp``.
      - E1, E2, E4, E5
+     - 0.1
+   * - ``+test=reset_bus +case=resets``
+     - The locked run's trials, with ``hwdata`` changed at each fall. After
+       the last segment, FLOOR 0xC000 with SLEW 0x100 sets SLEW_LIMITED, and
+       24 writes are cut off in their first data-phase cycle: FLOOR, a shadow
+       table word, COMMIT of the active bank and EVENTS of 0, with ``hresetn``
+       falling 0.2, 0.6, 1.0, 1.4, 1.8 or 2.3 ns after the edge that ends the
+       address phase and staying low for 4 to 8 cycles. After the guard, each
+       target must read its old or its written value, and EVENTS must keep
+       every flag it had.
+     - R7, S2
      - 0.1
 
 The events run was seen to fail on the RTL with the warm-up count one edge
@@ -264,9 +277,16 @@ late (``WARM_EDGES`` 39: an EVENTS read gives 0 where the model gives 4) and
 one edge early (37: 4 where the model gives 0). Clear winning over set passes
 the weak set-wins check alone and is caught by the raced pairs. The race
 check assumes that a read and a write with the same bus timing execute at the
-same core edge, and depends on the clock periods and on a lead of 10 edges; it
-fails if that timing moves. The first execution of a double-executed write
-cannot be seen from the bus, so the run shows only the outcome.
+same core edge, and depends on the clock periods and on a lead of 19 edges; it
+fails if that timing moves. A clear executed both at the pulse and after the
+guard would end in the same state, so the run shows only that the clear ran
+after the guard.
+
+On the patched RTL without the three edges between taking a command word and
+sending its request, the copy's ``reset_bus`` run fails at its first killed
+table write (the word reads 93124b17, neither the old nor the new value).
+Run with the cut-off trials first, each of FLOOR, the table word, COMMIT and
+EVENTS failed at a fall 0.2 ns after the edge.
 
 The seconds are those of one run on the RTL, without the build, which takes
 about 35 seconds. R10 cannot be seen at the ports and is left to sign-off

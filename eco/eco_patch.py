@@ -658,7 +658,9 @@ def main():
                 fail(f"new endpoint {key} is not a register input")
             instance = [name for name in patched.cells if plain(name) == cell][0]
             master, pins = patched.cells[instance]
-            registers_added.append({"name": instance, "master": SCAN_TWIN, "from_master": master,
+            if pins.get("CLK") not in ("clk", "hclk"):
+                fail(f"new register {instance} is clocked by {pins.get('CLK')}, not by a clock port")
+            registers_added.append({"name": instance, "master": SCAN_TWIN, "from_master": master, "clock": pins["CLK"],
                                     "pins": {"D": resolve(pins["D"]), "QN": resolve(pins["QN"])}})
         pairs = [(patched, net, base, tap[0], tap[1]) for net, tap in taps.items()]
         results = prove(pairs, out_dir, f"taps_{round_number}")

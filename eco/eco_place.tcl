@@ -33,7 +33,7 @@ set setup_base [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_base [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: base worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_base $hold_base]
 
-# Choose the leaf for the new registers
+# Choose the leaves for the new registers
 # The flags must keep running while ENABLE is 0, so they hang on a leaf of the ungated clk branch that clocks the
 # configuration registers. Their data comes from the shaper and the fractional-delay filter, whose branches arrive
 # after the mean, so the latest such leaf within the window of the register mean is taken.
@@ -73,6 +73,16 @@ if {$leaf eq ""} {
 }
 puts [format "eco: register mean %.1f ps at ss; leaf %s (at %s) arrives at %.1f ps, %+.1f ps from it" \
   $register_mean [$leaf getName] $leaf_register $leaf_arrival [expr {$leaf_arrival - $register_mean}]]
+dict set leaves clk [list $leaf $leaf_register]
+
+# The channel's new registers feed its request flop, so they hang on that flop's leaf.
+set hclk_register u_channel.req_q_reg
+set hclk_leaf [[[$block findInst $hclk_register] findITerm CLK] getNet]
+if {![ungated $hclk_leaf]} {
+  eco_fail "the leaf [$hclk_leaf getName] of $hclk_register is gated"
+}
+dict set leaves hclk [list $hclk_leaf $hclk_register]
+puts "eco: hclk leaf [$hclk_leaf getName] (at $hclk_register)"
 
 # Record the start
 set before {}
@@ -129,8 +139,11 @@ foreach cell [concat [dict get $patch new_cells] [dict get $patch registers]] {
   lappend new_insts $inst
 }
 set new_registers {}
+set clock_registers {}
 foreach register [dict get $patch registers] {
-  lappend new_registers [$block findInst [dict get $register name]]
+  set inst [$block findInst [dict get $register name]]
+  lappend new_registers $inst
+  dict lappend clock_registers [dict get $register clock] $inst
 }
 puts "eco: created [llength $new_insts] cells, [llength $new_registers] of them registers, and [llength [dict get $patch new_nets]] nets"
 
@@ -199,7 +212,7 @@ while {[llength $released]} {
 puts "eco: removed [llength $removed] dead cells"
 
 # Stitch the new registers into the nearest chain
-# The chain report of the base gives each chain's order. The new registers follow the nearest clk flop of a chain, in
+# The chain report of the base gives each chain's order. The new registers follow the nearest flop of a chain on their clock, in
 # the order of their names, and the flop after it takes the last new register's output.
 proc read_chains {path} {
   set chains {}
@@ -218,50 +231,61 @@ proc read_chains {path} {
   return $chains
 }
 set chains [read_chains $build_dir/reports/scan_chains.txt]
-set anchor [[$block findInst $leaf_register] getLocation]
-set best_chain ""
-set best_distance 1e12
-dict for {chain body} $chains {
-  if {[dict get $body clock] ne "clk"} continue
-  set flops [dict get $body flops]
-  for {set position 0} {$position < [llength $flops] - 1} {incr position} {
-    set name [lindex $flops $position 0]
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-      eco_fail "chain $chain names $name, which is no cell"
-    }
-    set location [$inst getLocation]
-    set distance [expr {abs([lindex $location 0] - [lindex $anchor 0]) + abs([lindex $location 1] - [lindex $anchor 1])}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_chain $chain
-      set best_position $position
-      set best_inst $inst
+set chain_file [open $eco_dir/scan_insert.txt w]
+dict for {clock registers} $clock_registers {
+  lassign [dict get $leaves $clock] leaf leaf_register
+  set anchor [[$block findInst $leaf_register] getLocation]
+  dict set anchors $clock $anchor
+
+  # find the nearest link of a chain on this clock
+  set best_chain ""
+  set best_distance 1e12
+  dict for {chain body} $chains {
+    if {[dict get $body clock] ne $clock} continue
+    set flops [dict get $body flops]
+    for {set position 0} {$position < [llength $flops] - 1} {incr position} {
+      set name [lindex $flops $position 0]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        eco_fail "chain $chain names $name, which is no cell"
+      }
+      set location [$inst getLocation]
+      set distance [expr {abs([lindex $location 0] - [lindex $anchor 0]) + abs([lindex $location 1] - [lindex $anchor 1])}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_chain $chain
+        set best_position $position
+        set best_inst $inst
+      }
     }
   }
-}
-set next_name [lindex [dict get $chains $best_chain flops] [expr {$best_position + 1}] 0]
-set next_inst [$block findInst [string map {[ \\[ ] \\]} $next_name]]
-set next_si [$next_inst findITerm SI]
-set link [$next_si getNet]
-set scan_enable [[$best_inst findITerm SE] getNet]
-foreach register $new_registers {
-  [$register findITerm SI] connect $link
-  [$register findITerm SE] connect $scan_enable
-  [$register findITerm CLK] connect $leaf
+  if {$best_chain eq ""} {
+    eco_fail "no scan chain on $clock"
+  }
+
+  # insert the registers after it
+  set next_name [lindex [dict get $chains $best_chain flops] [expr {$best_position + 1}] 0]
+  set next_inst [$block findInst [string map {[ \\[ ] \\]} $next_name]]
+  set next_si [$next_inst findITerm SI]
+  set link [$next_si getNet]
+  set scan_enable [[$best_inst findITerm SE] getNet]
+  foreach register $registers {
+    [$register findITerm SI] connect $link
+    [$register findITerm SE] connect $scan_enable
+    [$register findITerm CLK] connect $leaf
+    touch $link
+    set link [[$register findITerm QN] getNet]
+  }
+  $next_si disconnect
+  $next_si connect $link
   touch $link
-  set link [[$register findITerm QN] getNet]
-}
-$next_si disconnect
-$next_si connect $link
-touch $link
-touch $scan_enable
-touch $leaf
-puts "eco: [llength $new_registers] registers stitched into chain $best_chain after [$best_inst getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from $leaf_register"
-set chain_file [open $eco_dir/scan_insert.txt w]
-puts $chain_file "$best_chain $best_position [llength $new_registers]"
-foreach register $new_registers {
-  puts $chain_file [$register getName]
+  touch $scan_enable
+  touch $leaf
+  puts "eco: [llength $registers] $clock registers stitched into chain $best_chain after [$best_inst getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from $leaf_register"
+  puts $chain_file "$best_chain $best_position [llength $registers]"
+  foreach register $registers {
+    puts $chain_file [$register getName]
+  }
 }
 close $chain_file
 
@@ -270,7 +294,12 @@ close $chain_file
 # cells settle too, and is then legalized with every start cell locked.
 set positions {}
 foreach inst $new_insts {
-  dict set positions [$inst getName] $anchor
+  dict set positions [$inst getName] [dict get $anchors clk]
+}
+dict for {clock registers} $clock_registers {
+  foreach register $registers {
+    dict set positions [$register getName] [dict get $anchors $clock]
+  }
 }
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_insts {
