@@ -24,15 +24,17 @@ layout name the run that gave them. They were taken on the fourth release
 a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
 block and added no hold cell, because hold was met. The LEF, Liberty and SDC
 files in ``handoff/release_1_1/`` were rebuilt from that database. Release
-1.2 (commit 2cf46bc) adds the EVENTS register as an ECO on that database. Its
-ECO database, built by ``make signoff THREADS=8`` at commit 8f77784 (the
-ninth run in ``runs/release_1_2.rst``), is signed off, and its LEF, Liberty
-and SDC files are in ``handoff/``. Its pins, outline, clocks, budgets and
-supplies are those of release 1.1 (sign-off's ``frozen`` check found no
-change to ports, pins, their order or the outline); what changes for the
-integrator is the EVENTS register, scan chain 2, and the timing models and
-constraints rebuilt from the ECO database. Where this guide gives
-a release 1.2 figure, it names that database.
+1.2 (commit 2cf46bc) adds the EVENTS register as an ECO on that database, and
+release 1.3 (commit 05da47f) adds the slave's start confirmation in the same
+way. The release 1.3 ECO database (the tenth ECO run in
+``runs/release_1_3.rst``) is signed off, and its LEF, Liberty and SDC files
+are in ``handoff/``. Its pins, outline, clocks, budgets and supplies are those
+of release 1.1 (sign-off's ``frozen`` check found no change to ports, pins,
+their order or the outline). What changes for the integrator is the EVENTS
+register, three more wait states on every register or table access, scan
+chains 2 and 7, and the timing models and constraints rebuilt from the ECO
+database. Where this guide gives a release 1.3 figure, it names that
+database.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
 standard cells.
@@ -370,9 +372,11 @@ opens every clock gate. ``scan_en`` selects the shift path.
 Release 1.2 adds the three EVENTS flip-flops and the six of the warm-up count
 that starts RANGE_CLIPPED to chain 2, after ``u_config.frame_q[0]_reg``. Chain 2 then holds
 643 flip-flops and gives its input inverted at ``scan_out[2]``, since it has
-an odd number of flops; the other chains are unchanged:
+an odd number of flops. Release 1.3 adds the channel's three start-confirmation
+flip-flops to chain 7, after ``u_channel.req_q_reg``, which then holds 122
+flip-flops and no longer inverts. The other chains are unchanged:
 
-.. list-table:: Chains of release 1.2 (release build's ECO database, ``build/eco/flow/reports/scan_chains.txt``)
+.. list-table:: Chains of release 1.3 (release build's tenth ECO run, ``build/eco/flow/reports/scan_chains.txt``)
    :header-rows: 1
 
    * - chain
@@ -393,8 +397,8 @@ an odd number of flops; the other chains are unchanged:
      - yes
    * - 7
      - ``hclk``
-     - 119
-     - yes
+     - 122
+     - no
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and both resets high, and
 pulse ``clk`` and ``hclk`` together at a period of 10 ns or more. Each link

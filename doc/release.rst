@@ -300,7 +300,7 @@ testbench, design list), which ``make`` applies to a copy of the sources in
 2cf46bc: on the database that ``make signoff THREADS=8`` built at commit
 8f77784 in a clean checkout (the later commits add only the committed views
 and the recorded figures), ``signoff run signoff/margao_etm_eco.toml
---release`` printed SIGNOFF PASS (``runs/release.txt``).
+--release`` printed SIGNOFF PASS (``runs/release_1_2.txt``).
 
 What changes
 ~~~~~~~~~~~~
@@ -388,7 +388,8 @@ the own checks passing, twice. The ECO's route went through three forms:
   36441e5 printed SIGNOFF PASS for both configurations with every own check
   passing.
 
-The ECO's views are in ``handoff/`` (``make eco-handoff``).
+The views of release 1.2 are those committed at 2cf46bc. ``handoff/`` now
+holds the views of release 1.3.
 
 Rebuilding
 ~~~~~~~~~~
@@ -400,13 +401,76 @@ Every release rebuilds from a clean checkout with an empty ``build/``:
    git checkout 6add02a && make signoff THREADS=8   # release 1.0, about 1.5 h
    git checkout fa2cc8c && make signoff THREADS=8   # release 1.1, about 2 h
    git checkout 2cf46bc && make signoff THREADS=8   # release 1.2: the release 1.1 base, then the ECO, about 3 h
+   git checkout 05da47f && make signoff THREADS=8   # release 1.3, the same way
 
-The third rebuilds the release 1.1 database with its own sign-off and own
+The third and the fourth rebuild the release 1.1 database with its own sign-off and own
 checks, then the ECO database with its sign-off, the locked bench on its
 netlist and ``make own-checks-eco``. In the ninth run the base stages took
 about 80 minutes at 8 threads, the ECO stages 37 minutes, and each sign-off
 about 20 minutes. The release run is then ``signoff run
 signoff/margao_etm_eco.toml --release``.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 05da47f. It mends a fault of the AHB slave that every
+earlier release has: a write that ``hresetn`` cut off in its first data-phase
+cycle loaded the data that the master drove after the fall, because the slave
+took ``hwdata`` at the next edge and raised its request before its retimed
+reset followed. The mend is part of ``eco/events.patch``, so it reaches the
+layout through the ECO stages on the release 1.1 database, like EVENTS, and
+the release 1.1 RTL, constraints and flow stay locked. On the database that
+the tenth ECO run built, ``signoff run signoff/margao_etm_eco.toml --release``
+printed SIGNOFF PASS at commit 05da47f (``runs/release.txt``).
+
+What changes
+~~~~~~~~~~~~
+
+- Function. The slave raises a request three ``hclk`` edges after it takes
+  the command word, and drops the command if its retimed reset is set at any
+  of those edges. A command taken at or after the fall of ``hresetn`` never
+  reaches the core, whatever the phase of the fall, so a write that
+  ``hresetn`` cuts off leaves its target with the old or the written value.
+  An access that a master restarts after a short ``hresetn`` pulse executes
+  once, after the guard, and an EVENTS clear no longer executes twice. A
+  register or table access takes three more wait states: 8 to 10, at most 11
+  with a ``clk`` period of 1.2 ns.
+- Testbench. The copy's master drives new ``hwdata`` from each fall of
+  ``hresetn``. ``reset_bus`` cuts off 24 writes (FLOOR, a table word, COMMIT
+  and EVENTS) at six phases of the fall and holds a read of an unmapped
+  offset through the guard, and ``reset_core`` kills seven COMMITs just after
+  their start. The events plan's race lead is 19 edges.
+- ECO stages. ``eco/eco_patch.py`` records the clock of each new register,
+  and ``make eco-place`` hangs ``hclk`` registers on the leaf of
+  ``u_channel.req_q_reg`` and stitches them into chain 7, which then holds
+  122 flip-flops.
+- Sign-off. The ``[frozen]`` exceptions list the 244 removed cells and the 12
+  new registers of this patch.
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+Release 1.3 is signed off (``runs/release_1_3.rst``). In the tenth ECO run,
+the base rebuilt exactly (SIGNOFF PASS, 29 passed, figures unchanged), and
+the ECO added 406 cells, removed 244, moved none and rerouted 1,411 nets.
+Setup slack at SS is +12.7 ps and hold slack at FF +6.4 ps. Power is 38.17
+mW, 11.09 mW of it in the SRAMs, with 3.57 mW of clock power and 0.617 mW of
+leakage. Register insertion is 295.4 ps with 51.7 ps of skew, and every goal
+is met. The ECO's sign-off caught 29 of 30 and 18 of 20 mutants, after two
+trials were added for the two new survivors of its first run. The locked
+release 1.1 bench passed on the ECO netlist, and ``make own-checks-eco``
+passed. Its views are in ``handoff/``.
+
+Open items:
+
+- A glitch on ``hresetn`` that falls and rises within the resolving time of
+  the slave's synchronizer, just ahead of an ``hclk`` edge, can delay the
+  retimed reset by one more edge. An access whose address phase ends at that
+  edge is then dropped and answered OKAY. Simulation without delays cannot
+  show this case, so it rests on the analysis in the specification.
+- The ECO route's cleanup still works around the two router behaviours that
+  release 1.2 found, and the stage's count of rerouted nets (1,181) still
+  differs from sign-off's (1,411) by an amount that has not been traced.
 
 Contents
 --------

@@ -227,7 +227,7 @@ eco-source`` applies to a copy of the sources in ``build/eco/src``. The copy's
 testbench is the locked one with an include of ``tb/margao_etm_events.svh``
 and one dispatch line, and its design list adds a twelfth run. Its master
 also drives new ``hwdata`` from each fall of ``hresetn``, as a master in reset
-may, and its ``reset_bus`` run adds writes that ``hresetn`` cuts off. The locked
+may, and its ``reset_core`` and ``reset_bus`` runs add the trials below. The locked
 testbench itself also runs unchanged on the patched RTL (``make
 eco-bench-check``) and on the ECO netlist (``make signoff``).
 
@@ -260,9 +260,18 @@ eco-bench-check``) and on the ECO netlist (``make signoff``).
        ``hresp``.
      - E1, E2, E4, E5
      - 0.1
+   * - ``+test=reset_core +case=resets``
+     - The locked run's trials, then seven COMMITs killed by ``rst_n`` pulses
+       of one or two ``clk`` cycles that fall 0 to 2.4 ns after the slave
+       starts the command, before it sees the core's reset. Each must be
+       answered ERROR, and the active bank must read 0 afterwards.
+     - R1, R6
+     - 0.1
    * - ``+test=reset_bus +case=resets``
-     - The locked run's trials, with ``hwdata`` changed at each fall. After
-       the last segment, FLOOR 0xC000 with SLEW 0x100 sets SLEW_LIMITED, and
+     - The locked run's trials, with ``hwdata`` changed at each fall. A read
+       of the unmapped offset 0x018 whose address phase ends in the first
+       cycle after ``hresetn`` rises must be answered ERROR after the guard.
+       After the last segment, FLOOR 0xC000 with SLEW 0x100 sets SLEW_LIMITED, and
        24 writes are cut off in their first data-phase cycle: FLOOR, a shadow
        table word, COMMIT of the active bank and EVENTS of 0, with ``hresetn``
        falling 0.2, 0.6, 1.0, 1.4, 1.8 or 2.3 ns after the edge that ends the
@@ -835,7 +844,11 @@ are caught. Mutants that the tool proves equivalent, or sets aside because
 they act only in scan mode or on idle SRAM pins, are replaced by new draws.
 On the patched RTL of release 1.2 (the ECO configuration's release run at
 commit 2cf46bc) the benches catch 29 of 30 and 18 of 20; the survivors are 2,
-92 and 97 below (97 at line 256 of the patched ``etm_config.sv``).
+92 and 97 below (97 at line 256 of the patched ``etm_config.sv``). On the
+patched RTL of release 1.3, the first ECO sign-off run (commit fc2e961) also
+left 13 and 29, for which the copy's bench gained a trial each. The run at
+commit cf2f787 and the release run at commit 05da47f caught 29 of 30 and 18 of
+20, with 2, 92 (line 151 of the patched ``etm_channel.sv``) and 97 surviving.
 The table lists every mutant that has survived a run of the check and its
 answer. Numbers are those of ``mutants/mutants.csv`` in the latest run's
 output.
@@ -854,6 +867,21 @@ output.
        edge before the retimed reset rises, with the data phase still held.
        The mutant drops the access and answers OKAY after two wait states, so
        the read returns zero and neither access waits for the guard.
+   * - 13
+     - patched ``etm_sync.sv`` line 13, ``meta_q`` of the channel's
+       core-in-reset synchronizer (``u_channel.u_flag_sync``) stuck at 1
+     - Caught by the copy's ``reset_core`` since commit cf2f787. The core then
+       arms two edges after its own reset, before the slave has seen it. A
+       COMMIT started just before a one-cycle ``rst_n`` pulse sends its
+       request after that, and the core applies bank 1 while the slave answers
+       ERROR.
+   * - 29
+     - patched ``etm_ahb_slave.sv`` line 174, HOLD's move to ERROR_FIRST
+       encoded as the unused state 6
+     - Caught by the copy's ``reset_bus`` since commit cf2f787. A held access
+       that meets a decode error or a core reset when the guard ends is
+       answered OKAY instead of ERROR. The trial holds a read of 0x018 through
+       the guard.
    * - 2
      - ``etm_cordic.sv`` line 75, bit 18 of ``y + y_term`` stuck at 1 in the
        direction of iteration 13 (``g_stage[7].second_clockwise``), number 3

@@ -493,7 +493,7 @@ printed::
 
    SIGNOFF PASS margao_etm_eco: 31 passed; not applicable: antenna, levels, faults
 
-(excerpt in ``runs/release.txt``). After a fast-forward pull to commit
+(excerpt in ``runs/release_1_2.txt``). After a fast-forward pull to commit
 36441e5 (records and documents only), ``make signoff THREADS=8`` in the same
 checkout found every stage up to date and ran both sign-offs and the own
 checks again: ``SIGNOFF PASS margao_etm: 29 passed``, ``SIGNOFF PASS

@@ -262,4 +262,15 @@ cell means the stage that gives the figure was not reached.
      - 0 router markers, 0 deck markers
      - 51,003
      - 6,783.8
-     - ``release_1_2.rst``, ``release.txt``
+     - ``release_1_2.rst``, ``release_1_2.txt``
+   * - release 1.3 build, ECO tenth run (start confirmation in the channel), stages by ``make``, ``--record`` and ``--release``
+     - 0ffd8fc (ECO stages), cf2f787 (``--record``), 05da47f (release run)
+     - base SIGNOFF PASS (29 passed); ECO SIGNOFF PASS (30 passed with ``--record``, 31 with ``--release``)
+     - 12.7
+     - 0
+     - 6.4
+     - 0
+     - 0 router markers, 0 deck markers
+     - 51,015
+     - 6,785.6
+     - ``release_1_3.rst``, ``release.txt``

@@ -44,11 +44,24 @@ but `rebuilt`, whose views were not committed yet; the locked bench passed on
 its netlist and `make own-checks-eco` passed on it. With the views committed
 (0cef45b) and the figures recorded (2cf46bc), `signoff run
 signoff/margao_etm_eco.toml --release` on the same database printed SIGNOFF
-PASS ([release run](runs/release.txt), [ECO development
+PASS ([release run](runs/release_1_2.txt), [ECO development
 record](runs/eco_stage.rst), [release notes](doc/release.rst)). At commit
 36441e5, `make signoff THREADS=8` on the same build then printed SIGNOFF PASS
-for both configurations, with every own check passing. Later commits change
-only records and documents.
+for both configurations, with every own check passing.
+
+Release 1.3 mends the AHB slave so that a write that `hresetn` cuts off in its
+first data-phase cycle can no longer load the data that the master drives
+after the fall. The slave now raises each request three `hclk` edges after
+taking the command word and drops the command if its retimed reset is set at
+any of those edges. The mend is part of `eco/events.patch` and goes through
+the same ECO stages on the routed release 1.1 database. It is **signed off**
+at commit 05da47f. In the tenth ECO run the base rebuilt exactly (SIGNOFF
+PASS, 29 passed), and `signoff run signoff/margao_etm_eco.toml --record` at
+commit cf2f787 printed SIGNOFF PASS (30 passed) on the ECO database, with the
+locked bench on its netlist and `make own-checks-eco` passing. `--release` on
+that database at commit 05da47f printed SIGNOFF PASS too
+([record](runs/release_1_3.rst), [release run](runs/release.txt), [release
+notes](doc/release.rst)). Later commits change only records and documents.
 
 ## Targets
 
@@ -99,23 +112,24 @@ first release build are in `runs/tree_trials.rst`, the proof of the ECO
 stage's delay-cell branch in `runs/eco_proof.rst`, and the release builds in
 `runs/release_1_1.rst`.
 
-### Release 1.2 targets
+### Release 1.3 targets
 
-Measured on the release build's signed-off ECO database (ninth ECO run,
-commit 8f77784, `make signoff THREADS=8`: the ECO's sign-off with `--record`
-and `make own-checks-eco`, [record](runs/release_1_2.rst); the `--release`
-run at commit 2cf46bc gave the same figures).
+The ECO goals are those of release 1.2. Measured on the signed-off ECO
+database of the tenth ECO run (the ECO's sign-off with `--record` and `make
+own-checks-eco` at commit cf2f787, [record](runs/release_1_3.rst); the
+`--release` run at commit 05da47f). Release 1.2's figures, from the ninth run
+([record](runs/release_1_2.rst)), are given beside them.
 
 | target | required | measured | run |
 |---|---|---|---|
-| power, SRAM, clock, leakage | at most 39.5, 11.5, 3.79, 0.654 mW | 38.16, 11.09, 3.57, 0.618 mW (release 1.1: 38.11, 11.09, 3.57, 0.616) | ECO sign-off `power`, `goals` |
-| insertion and skew at SS | at most 307 ps and 56 ps | 295.4 ps and 51.7 ps (release 1.1: 295.0 and 51.9) | ECO sign-off `clocks`, `goals` |
-| setup at SS, hold at FF | at least +10 ps, met | +12.7 ps, +3.6 ps (release 1.1: +12.9, +6.4) | ECO sign-off `slack`, `goals` |
-| cells added | at most 500, with the patched netlist's cone count beside it | 393 (331 from the patched netlist, 62 delay cells); cones of 830 cells; 243 removed | ECO sign-off `frozen`, `goals` |
-| nets rerouted | at most 1,500 | 1,385 by sign-off's count (1,153 routed by the stage) | ECO sign-off `frozen`, `goals` |
+| power, SRAM, clock, leakage | at most 39.5, 11.5, 3.79, 0.654 mW | 38.17, 11.09, 3.57, 0.617 mW (release 1.2: 38.16, 11.09, 3.57, 0.618) | ECO sign-off `power`, `goals` |
+| insertion and skew at SS | at most 307 ps and 56 ps | 295.4 ps and 51.7 ps (release 1.2: the same) | ECO sign-off `clocks`, `goals` |
+| setup at SS, hold at FF | at least +10 ps, met | +12.7 ps, +6.4 ps (release 1.2: +12.7, +3.6) | ECO sign-off `slack`, `goals` |
+| cells added | at most 500, with the patched netlist's cone count beside it | 406 (342 from the patched netlist, 64 delay cells); cones of 835 cells; 244 removed | ECO sign-off `frozen`, `goals` |
+| nets rerouted | at most 1,500 | 1,411 by sign-off's count (1,181 routed by the stage) | ECO sign-off `frozen`, `goals` |
 | start cells moved | 0 | 0 | ECO sign-off `frozen`, `make eco-place` |
-| SLVT share | at most 15.2% | 9.2% (4,684 of 51,003) | `make own-checks-eco` (`loop-vt-check`) |
-| function | EVENTS as specified, every release 1.1 bench unchanged | 12 of 12 runs of the copy's bench and 11 of 11 locked runs on the patched RTL; both benches pass on the ECO netlist | `make eco-bench-check`, ECO sign-off `gatesim`, locked `gatesim` |
+| SLVT share | at most 15.2% | 9.1% (4,648 of 51,015) | `make own-checks-eco` (`loop-vt-check`) |
+| function | EVENTS as specified, writes cut off by `hresetn` keep their old or written value, every release 1.1 bench unchanged | 12 of 12 runs of the copy's bench and 11 of 11 locked runs on the patched RTL; both benches pass on the ECO netlist | `make eco-bench-check`, ECO sign-off `gatesim`, locked `gatesim` |
 | equivalence | the routed block equals the patched synthesis | PASS | ECO sign-off `equiv`, `rtl` |
 | routing and DRC | clean | 0 router violations, opens and shorts; 0 deck markers | ECO sign-off `routing`, `drc` |
 | hand-off views | equal to a rebuild | LEF, Liberty at SS/TT/FF, SDC of both modes at each corner in `handoff/`, rebuilt from the ECO database | ECO sign-off `rebuilt` |
@@ -196,7 +210,7 @@ committed. `doc/integration.rst` tells the integrator how to use them, and
 | `doc/` | specification, interface, design review, verification, integration, release |
 | `runs/` | run table, run records, report excerpts and pictures |
 | `handoff/` | the committed hand-off views (release 1.1 in `release_1_1/`) and how to use the model |
-| `eco/` | the EVENTS patch and the scripts of the ECO stages |
+| `eco/` | the ECO patch (EVENTS and the channel's start confirmation) and the scripts of the ECO stages |
 
 ## Closed and open
 
@@ -207,9 +221,9 @@ the review findings; constraints for both modes; flow to GDS with scan chains
 ordered by clock leaf, a clock tree with the I/Q delay gate split into seven
 copies, no dummy loads and the SRAM gates fed through buffers of their own,
 routing and an ECO stage with leakage recovery; power grid with its own
-straps over each SRAM; release 1.0, release 1.1 and release 1.2 signed
+straps over each SRAM; releases 1.0, 1.1, 1.2 and 1.3 signed
 off, with every goal met and nothing pending; hand-off views of release 1.1
-in `handoff/release_1_1/` and of release 1.2 in `handoff/`, and integration
+in `handoff/release_1_1/` and of release 1.3 in `handoff/`, and integration
 notes (`doc/release.rst`, `doc/integration.rst`). For release 1.2: EVENTS
 specified, patched into a copy of the RTL, model and bench, and tested there;
 ECO stages that find the changed endpoints by proof, copy the changed cones
@@ -217,7 +231,9 @@ back to proved taps, place, repair and stitch the new cells, route the
 touched nets in a scratch session and clean the markers left against kept
 wires in cleanup passes; the base and ECO sign-offs, the locked bench on the
 ECO netlist and the own checks (`make own-checks`, `make own-checks-eco`)
-pass in one `make signoff`.
+pass in one `make signoff`. For release 1.3: writes cut off by `hresetn`
+mended in the patched channel, tested with a master that drops its write
+data at the fall, laid out through the ECO stages and signed off.
 
 Open:
 - The ECO route stage's cleanup rests on two findings about the router that
@@ -229,8 +245,14 @@ Open:
   one. Sign-off's `routing` and `drc` passed on the database that this
   made, but a different patch could meet a real marker that the filter
   leaves out; sign-off would then fail it.
-- The route stage counts 1,153 rerouted nets and sign-off's `frozen` counts
-  1,385 (goal 1,500); the difference has not been traced net by net.
+- The route stage counts 1,181 rerouted nets and sign-off's `frozen` counts
+  1,411 (goal 1,500); the difference has not been traced net by net.
+- A glitch on `hresetn` that falls and rises within the resolving time of the
+  slave's reset synchronizer, just ahead of an `hclk` edge, can delay the
+  retimed reset by one more edge. An access whose address phase ends at that
+  edge is then dropped and answered OKAY. This follows from the analysis in
+  the specification (Configuration path); simulation without delays cannot
+  show it.
 - The incremental router on the whole block (third and fourth ECO runs) left
   179 to 193 markers that rerouting the nets around them did not change, and
   its later iterations did no work.
