@@ -459,7 +459,10 @@ leakage. Register insertion is 295.4 ps with 51.7 ps of skew, and every goal
 is met. The ECO's sign-off caught 29 of 30 and 18 of 20 mutants, after two
 trials were added for the two new survivors of its first run. The locked
 release 1.1 bench passed on the ECO netlist, and ``make own-checks-eco``
-passed. Its views are in ``handoff/``.
+passed. ``make signoff THREADS=8`` in a clean checkout of commit d34235c
+(documents and records only since 05da47f) rebuilt both databases in 85
+minutes and printed SIGNOFF PASS for both, with the same figures. Its views
+are in ``handoff/``.
 
 Open items:
 

@@ -174,3 +174,21 @@ The stage counts 230 fewer rerouted nets than sign-off's ``frozen``, as in
 the earlier runs; the difference has not been traced net by net, and the goal
 is judged on sign-off's count. The bench figures change with the copy's
 longer ``reset_bus`` run (21,067 cycles against 18,123), not with the design.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` in a clean checkout of commit d34235c with an empty
+``build/`` rebuilt both databases in 85 minutes (base stages about 49 minutes,
+ECO stages about 21, beside the base's sign-off). It printed::
+
+   SIGNOFF PASS margao_etm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS margao_etm_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``make own-checks``, ``make own-checks-eco`` and the locked bench on the ECO
+netlist ended with exit 0. The figures that both ``--record`` runs wrote equal
+the committed ones in ``runs/signoff.csv``, and the own checks' reports differ
+from the committed ones only in the commit that they name (the ECO netlist's
+md5 included). The ECO stages repeated the tenth run's counts: 52 endpoints,
+342 cells placed, 1,181 nets rerouted by the stage, +12.7 ps of setup and
++6.4 ps of hold.

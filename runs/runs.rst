@@ -274,3 +274,14 @@ cell means the stage that gives the figure was not reached.
      - 51,015
      - 6,785.6
      - ``release_1_3.rst``, ``release.txt``
+   * - release 1.3, ``make signoff`` from a clean checkout with an empty ``build/``
+     - d34235c
+     - base SIGNOFF PASS (29 passed); ECO SIGNOFF PASS (30 passed), figures as recorded
+     - 12.7
+     - 0
+     - 6.4
+     - 0
+     - 0 router markers, 0 deck markers
+     - 51,015
+     - 6,785.6
+     - ``release_1_3.rst``

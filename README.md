@@ -61,7 +61,11 @@ commit cf2f787 printed SIGNOFF PASS (30 passed) on the ECO database, with the
 locked bench on its netlist and `make own-checks-eco` passing. `--release` on
 that database at commit 05da47f printed SIGNOFF PASS too
 ([record](runs/release_1_3.rst), [release run](runs/release.txt), [release
-notes](doc/release.rst)). Later commits change only records and documents.
+notes](doc/release.rst)). `make signoff THREADS=8` in a clean checkout of
+commit d34235c (records and documents only since 05da47f) then rebuilt both
+databases from an empty `build/` and printed SIGNOFF PASS for both, with the
+recorded figures unchanged and every own check passing. Later commits change
+only records and documents.
 
 ## Targets
 
