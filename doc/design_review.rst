@@ -424,10 +424,11 @@ against a cone of 830 cells and 1,385 nets rerouted, and ``goals`` passed
        cleared and never seen. The specification's rule that every command
        is idempotent no longer holds.
      - medium
-     - The slave sends a command to the core only three ``hclk`` edges after
+     - The slave sends a write to the core only three ``hclk`` edges after
        taking its word, and drops it if its retimed reset is set at any of
-       them. The first start of a restarted access never reaches the core,
-       so the write executes once, after the guard.
+       them. The first start of a restarted write never reaches the core, so
+       the write executes once, after the guard. A read, which changes
+       nothing, is sent at once.
      - ``test=events`` with a short ``hresetn`` pulse on an EVENTS write and
        an event before the guard, which the held write clears; the copy's
        ``test=reset_bus`` with writes cut off by ``hresetn``.

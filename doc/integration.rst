@@ -286,9 +286,9 @@ Registers
 
 The register map, the responses and the wait states are specified in the
 Registers section of the margao-etm interface. Only word accesses are
-supported. A register or table access takes 8 to 10 wait states, at most 11
-with a ``clk`` period of 1.2 ns, and a COMMIT or ENABLE up to 64 ``clk`` cycles
-more, so your bus must accept wait states.
+supported. A register or table read takes 5 to 7 wait states and a write 8 to
+10, at most 8 and 10 with a ``clk`` period of 1.2 ns, and a COMMIT or ENABLE up
+to 64 ``clk`` cycles more, so your bus must accept wait states.
 
 From release 1.2 on, EVENTS at 0x020 tells your software whether its table,
 FLOOR, SLEW and fractional-delay coefficients drive the datapath into its

@@ -256,8 +256,8 @@ high, then both high) when:
 Every other access is answered OKAY once the core has executed it. IDLE and
 BUSY transfers get a zero-wait OKAY and do nothing. Accesses that need the
 core (all registers but ERROR cases) take wait states: a register or table
-access 8 to 10, at most 11 with a ``clk`` period of 1.2 ns, and a COMMIT or
-ENABLE up to 64 ``clk`` cycles more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
+read 5 to 7 and a write 8 to 10, at most 8 and 10 with a ``clk`` period of
+1.2 ns, and a COMMIT or ENABLE up to 64 ``clk`` cycles more. ``hburst`` and ``hprot`` are ignored, so bursts work as sequences
 of single accesses.
 
 Timing of COMMIT and ENABLE
@@ -353,17 +353,20 @@ Where requests meet
        executed and answered OKAY, or ERROR if the slave sees the reset
        before the acknowledge.
    * - a command and ``hresetn``
-     - The slave sends a command to the core three ``hclk`` edges after it
+     - The slave sends a write to the core three ``hclk`` edges after it
        takes the command word, and drops it if it sees ``hresetn`` before
-       then. A command taken at or after the fall of ``hresetn`` is never
-       sent, whatever the phase of the fall, and one already sent completes
-       in the core. The target therefore holds its old value or the written
-       one, and the bus sees no response. The first access after the slave's
-       release is executed only after the guard, and its response is its own.
+       then; it sends a read at once. A write taken at or after the fall of
+       ``hresetn`` is never sent, whatever the phase of the fall, and one
+       already sent completes in the core. The target therefore holds its old
+       value or the written one, and the bus sees no response. A read changes
+       nothing in the core, so one that ``hresetn`` cuts off leaves every
+       register as it was. The first access after the slave's release is
+       executed only after the guard, and its response is its own.
    * - a short ``hresetn`` pulse
      - Where the master restarts before the slave's retimed reset has acted,
-       the slave holds the restarted access and executes it once, after the
-       guard.
+       the slave holds the restarted access and answers it after the guard.
+       A restarted write executes once, after the guard. A restarted read may
+       also execute before the guard, which changes nothing.
    * - an EVENTS write and an event at the same core edge
      - The event wins: its flag is set after that edge, whether or not the
        write cleared it.

@@ -681,8 +681,9 @@ stable while they cross. Writes, reads, COMMIT and ENABLE therefore take effect
 in bus order. The slave inserts wait states while a command is outstanding and
 keeps no copy of any core value.
 
-Command timing. The slave raises the request three ``hclk`` edges after it
-takes the command word. The core samples the request through two flip-flops,
+Command timing. The slave raises the request of a write three ``hclk`` edges
+after it takes the command word, and that of a read at the edge at which it
+takes the word. The core samples the request through two flip-flops,
 executes the command and raises the acknowledge. A register or table command is
 executed at the first core edge after the synchronized request is seen. A
 COMMIT or ENABLE is executed at the next frame boundary, so the acknowledge can
@@ -691,11 +692,15 @@ wait up to 64 core edges.
 Commands cut off by ``hresetn``. A master in reset drives undefined write data
 from the fall of ``hresetn``, and the slave sees the fall only through its
 retimed reset, two to three ``hclk`` edges later. The slave therefore drops a
-command whose retimed reset is set at any of the three edges between taking
-its word and raising its request. A command taken at or after the fall is
-never sent, whatever the phase of the fall, so a write that ``hresetn`` cuts
-off leaves its target with the old or the written value. A command sent before
-the slave sees the fall completes in the core.
+write whose retimed reset is set at any of the three edges between taking its
+word and raising its request. A write taken at or after the fall is never
+sent, whatever the phase of the fall, so a write that ``hresetn`` cuts off
+leaves its target with the old or the written value. A command sent before the
+slave sees the fall completes in the core. A read needs no such wait: it
+changes no register, table word or flag, so a read that ``hresetn`` cuts off
+leaves the core as it was whether or not it is executed, its response never
+reaches a master in reset, and the guard after ``hresetn`` covers its late
+acknowledge.
 
 Core reset seen from the slave. A flag that the core is in reset is set
 asynchronously by ``rst_n`` and released through two ``hclk`` flip-flops
@@ -742,9 +747,11 @@ Short pulses of ``hresetn``. A master and an interconnect that restart before
 the slave's retimed reset has acted can start a transfer while the slave still
 holds ``hreadyout`` low for an older one. The slave takes ``hready`` high
 against its own wait state as that restart: it drops the old access and holds
-the new one behind the guard. A restarted access that the slave starts before
+the new one behind the guard. A restarted write that the slave starts before
 its retimed reset has acted is dropped within the three edges before its
-request, kept, and executed once after the guard. A glitch that falls and
+request, kept, and executed once after the guard. A restarted read is kept and
+executed after the guard in the same way, and may also be executed before it,
+which changes nothing. A glitch that falls and
 rises within the resolving time of the synchronizer's first stage, just ahead
 of an ``hclk`` edge, can delay the retimed reset by one more edge. An access
 whose address phase ends at that edge is then dropped and answered OKAY.

@@ -196,8 +196,11 @@ its run needs fails the run.
        changed afterwards. IDLE and BUSY in an undefined-length burst, four-beat
        bursts on the table, a transfer to another slave, an access pipelined
        behind an ERROR, and another slave's wait states on a fabric-driven
-       ``hready``. Then the case is played with random reads, BUSY, IDLE and
-       other-slave wait states in the background.
+       ``hready``. In the copy, 102 register and table reads follow with the
+       datapath running, single (spaced by zero to three idle cycles, so
+       that they meet every phase of ``clk``) and back to back, each of which
+       must end within 7 wait states. Then the case is played with random
+       reads, BUSY, IDLE and other-slave wait states in the background.
      -
      - 0.1
    * - ``+test=extremes +case=extremes``
@@ -284,10 +287,13 @@ eco-bench-check``) and on the ECO netlist (``make signoff``).
 The events run was seen to fail on the RTL with the warm-up count one edge
 late (``WARM_EDGES`` 39: an EVENTS read gives 0 where the model gives 4) and
 one edge early (37: 4 where the model gives 0). Clear winning over set passes
-the weak set-wins check alone and is caught by the raced pairs. The race
-check assumes that a read and a write with the same bus timing execute at the
-same core edge, and depends on the clock periods and on a lead of 19 edges; it
-fails if that timing moves. A clear executed both at the pulse and after the
+the weak set-wins check alone and is caught by the raced pairs. The read of a
+pair goes out three ``hclk`` edges after the clear would, since a write's
+request waits that long, so both requests rise at the same edge. The race
+check assumes that the two then execute at the same core edge, and depends on
+the clock periods and on a lead of 19 edges; it fails if that timing moves,
+and it holds only at the rated clocks (with a ``clk`` period of 1.2 ns the
+pairs no longer straddle the event edge). A clear executed both at the pulse and after the
 guard would end in the same state, so the run shows only that the clear ran
 after the guard.
 
@@ -295,7 +301,9 @@ On the patched RTL without the three edges between taking a command word and
 sending its request, the copy's ``reset_bus`` run fails at its first killed
 table write (the word reads 93124b17, neither the old nor the new value).
 Run with the cut-off trials first, each of FLOOR, the table word, COMMIT and
-EVENTS failed at a fall 0.2 ns after the edge.
+EVENTS failed at a fall 0.2 ns after the edge. On the patched RTL that waits
+those three edges before a read's request as well, the copy's ``ahb`` run
+fails at its first single read (FLOOR after 8 wait states).
 
 The seconds are those of one run on the RTL, without the build, which takes
 about 35 seconds. R10 cannot be seen at the ports and is left to sign-off
