@@ -97,8 +97,8 @@ eco-bench-check: $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE) && python3 model/make_vectors.py ../vectors
 	diff -r -q --exclude='*.v' $(ECO_SOURCE)/tests/cases build/eco/vectors
 	signoff run signoff/margao_etm_eco.toml --only lock,design,bench --out build/signoff/eco_bench -j $(THREADS)
-	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json --only design,bench \
-	  --out build/signoff/eco_locked_bench -j $(THREADS)
+	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json -D bench_set=-locked \
+	  --only design,bench --out build/signoff/eco_locked_bench -j $(THREADS)
 
 # Continuous integration
 ci: model-check bench-check eco-bench-check gate-check place check-floorplan check-reset early-check
@@ -376,8 +376,8 @@ signoff: gds layout-image
 	echo "eco stages: exit $$eco_status, see $(ECO_LOGS)/eco_stages.log"; \
 	test $$eco_status -eq 0 || exit 1; \
 	$(MAKE) own-checks-eco > $(ECO_LOGS)/own_checks.log 2>&1 & own_eco=$$!; \
-	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json --only design,gatesim \
-	  --out build/signoff/eco_locked_gatesim -j 4 > $(ECO_LOGS)/locked_gatesim.log 2>&1 & locked=$$!; \
+	signoff run signoff/margao_etm_eco.toml -D design_list=$(ECO_SOURCE)/design_locked.json -D bench_set=-locked \
+	  --only design,gatesim --out build/signoff/eco_locked_gatesim -j 4 > $(ECO_LOGS)/locked_gatesim.log 2>&1 & locked=$$!; \
 	signoff run signoff/margao_etm_eco.toml --record --out build/signoff/margao_etm_eco -j $(THREADS); \
 	wait $$own_eco; own_eco_status=$$?; \
 	echo "own checks on the ECO: exit $$own_eco_status, see $(ECO_LOGS)/own_checks.log"; \
