@@ -344,16 +344,17 @@ lower bounds worked out from the RTL. The ECO patch adds ``test=events`` to
 the copy of the testbench that ``make`` builds.
 
 What has run so far: the copy's bench (12 runs, ``test=events`` among them)
-and the locked bench (11 runs) pass on the patched RTL (``make
-eco-bench-check``, E2, E4, E5). On the release build's signed-off ECO
-database (``runs/release_1_2.rst``, ninth ECO run, commit 8f77784; release
-run SIGNOFF PASS at commit 2cf46bc), sign-off's ``equiv`` and ``rtl``
+passes on the patched RTL (``make eco-bench-check``, E2, E4, E5), and the
+locked bench passes 10 of its 11 runs there, its ``random`` run with seed 7
+being open (E4). On the signed-off ECO database of release 1.4
+(``runs/release_1_4.rst``, eleventh ECO run, ECO stages at commit 59fdd03;
+release run SIGNOFF PASS at commit b0bfce2), sign-off's ``equiv`` and ``rtl``
 passed, with ``hresp`` and the slave's state among the 52 changed endpoints
 that the ECO found by proof (E1); ``gatesim`` ran the copy's bench, events
-test included, on the ECO netlist and passed (24 of 24; E1, E5), as did the
-locked bench on the ECO netlist (E4); ``frozen`` counted 393 cells added
-against a cone of 830 cells and 1,385 nets rerouted, and ``goals`` passed
-(18 of 18; E3).
+test included, on the ECO netlist and passed (24 of 24; E1, E5), and the
+locked bench passed there but for the same open run (E4); ``frozen`` counted
+404 cells added against a cone of 833 cells and 1,416 nets rerouted, and
+``goals`` passed (18 of 18; E3).
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +417,9 @@ against a cone of 830 cells and 1,385 nets rerouted, and ``goals`` passed
      - EVENTS at 0x020 (word 8), which no testbench of release 1.1 probes.
        0x018 and 0x01C stay unmapped.
      - The locked release 1.1 testbench, unchanged, on the patched RTL and
-       on the ECO netlist.
+       on the ECO netlist. On release 1.4 its ``random`` run with seed 7
+       misses the bench's own schedule and stands open, and its ``ahb``
+       run, which probes 0x018 and 0x01C, passes.
    * - E5
      - An EVENTS write is not idempotent. One caught by a short ``hresetn``
        pulse executes before the retimed reset and again after the guard,

@@ -24,16 +24,16 @@ layout name the run that gave them. They were taken on the fourth release
 a clean checkout of commit b993c8a. Its ECO stage swapped Vt on the routed
 block and added no hold cell, because hold was met. The LEF, Liberty and SDC
 files in ``handoff/release_1_1/`` were rebuilt from that database. Release
-1.2 (commit 2cf46bc) adds the EVENTS register as an ECO on that database, and
+1.2 (commit 2cf46bc) adds the EVENTS register as an ECO on that database,
 release 1.3 (commit 05da47f) adds the slave's start confirmation in the same
-way. The release 1.3 ECO database (the tenth ECO run in
-``runs/release_1_3.rst``) is signed off, and its LEF, Liberty and SDC files
-are in ``handoff/``. Its pins, outline, clocks, budgets and supplies are those
+way, and release 1.4 confirms only writes. The release 1.4 ECO database (the
+eleventh ECO run in ``runs/release_1_4.rst``) is signed off, and its LEF,
+Liberty and SDC files are in ``handoff/``. Its pins, outline, clocks, budgets and supplies are those
 of release 1.1 (sign-off's ``frozen`` check found no change to ports, pins,
 their order or the outline). What changes for the integrator is the EVENTS
-register, three more wait states on every register or table access, scan
+register, three more wait states on every register or table write, scan
 chains 2 and 7, and the timing models and constraints rebuilt from the ECO
-database. Where this guide gives a release 1.3 figure, it names that
+database. Where this guide gives a release 1.4 figure, it names that
 database.
 
 The Liberty models and the SDC files are in ps and fF, like the kit's
@@ -376,7 +376,7 @@ an odd number of flops. Release 1.3 adds the channel's three start-confirmation
 flip-flops to chain 7, after ``u_channel.req_q_reg``, which then holds 122
 flip-flops and no longer inverts. The other chains are unchanged:
 
-.. list-table:: Chains of release 1.3 (release build's tenth ECO run, ``build/eco/flow/reports/scan_chains.txt``)
+.. list-table:: Chains of release 1.4 (eleventh ECO run, ``build/eco/flow/reports/scan_chains.txt``)
    :header-rows: 1
 
    * - chain

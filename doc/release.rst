@@ -402,8 +402,9 @@ Every release rebuilds from a clean checkout with an empty ``build/``:
    git checkout fa2cc8c && make signoff THREADS=8   # release 1.1, about 2 h
    git checkout 2cf46bc && make signoff THREADS=8   # release 1.2: the release 1.1 base, then the ECO, about 3 h
    git checkout 05da47f && make signoff THREADS=8   # release 1.3, the same way
+   git checkout b0bfce2 && make signoff THREADS=8   # release 1.4, the same way
 
-The third and the fourth rebuild the release 1.1 database with its own sign-off and own
+The third to the fifth rebuild the release 1.1 database with its own sign-off and own
 checks, then the ECO database with its sign-off, the locked bench on its
 netlist and ``make own-checks-eco``. In the ninth run the base stages took
 about 80 minutes at 8 threads, the ECO stages 37 minutes, and each sign-off
@@ -421,7 +422,7 @@ reset followed. The mend is part of ``eco/events.patch``, so it reaches the
 layout through the ECO stages on the release 1.1 database, like EVENTS, and
 the release 1.1 RTL, constraints and flow stay locked. On the database that
 the tenth ECO run built, ``signoff run signoff/margao_etm_eco.toml --release``
-printed SIGNOFF PASS at commit 05da47f (``runs/release.txt``).
+printed SIGNOFF PASS at commit 05da47f (``runs/release_1_3.txt``).
 
 What changes
 ~~~~~~~~~~~~
@@ -474,6 +475,62 @@ Open items:
 - The ECO route's cleanup still works around the two router behaviours that
   release 1.2 found, and the stage's count of rerouted nets (1,181) still
   differs from sign-off's (1,411) by an amount that has not been traced.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b0bfce2. Release 1.3 made every register or table
+access wait three more ``hclk`` edges, although only a write needs them. In
+release 1.4 the request of a write still rises three ``hclk`` edges after the
+slave takes its word, and that of a read rises at once. The change is part of
+``eco/events.patch`` and reaches the layout through the ECO stages on the
+release 1.1 database. On the database of the eleventh ECO run, ``signoff run
+signoff/margao_etm_eco.toml --release`` printed SIGNOFF PASS at commit
+b0bfce2 (``runs/release.txt``).
+
+What changes
+~~~~~~~~~~~~
+
+- Function. A write taken at or after the fall of ``hresetn`` is never sent,
+  as in release 1.3, so a write that ``hresetn`` cuts off leaves its target
+  with the old or the written value, and a restarted write executes once,
+  after the guard. A read is sent at once. It changes nothing in the core, so
+  a read that ``hresetn`` cuts off, or a restarted read that also executes
+  before the guard, leaves every register as it was. A register or table read
+  takes 5 to 7 wait states again, and a write 8 to 10 (at most 8 and 10 with
+  a ``clk`` period of 1.2 ns).
+- Testbench. The copy's ``ahb`` run reads registers and table words, single
+  and back to back, with the datapath running, and requires each read to end
+  within 7 wait states. The EVENTS race reads go out three ``hclk`` edges
+  later than the clears that they are paired with, and the background traffic
+  of the ``random`` and ``ahb`` runs leaves out an item that could end past
+  its deadline.
+- Sign-off. The locked release 1.1 bench runs under the name
+  ``margao_etm_eco-locked`` (``-D bench_set=-locked``), and its ``random`` run
+  with seed 7 stands open in ``signoff/pending`` (see below).
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+Release 1.4 is signed off (``runs/release_1_4.rst``). In the eleventh ECO run
+the ECO added 404 cells, removed 244, moved none and rerouted 1,416 nets.
+Setup slack at SS is +12.7 ps and hold slack at FF +6.4 ps. Power is 38.16
+mW, 11.09 mW of it in the SRAMs, with 3.57 mW of clock power and 0.617 mW of
+leakage. Register insertion is 295.5 ps with 51.7 ps of skew, and every goal
+is met. The ECO's sign-off caught 29 of 30 and 18 of 20 mutants, and ``make
+own-checks-eco`` passed. Its views are in ``handoff/``.
+
+Open items:
+
+- The locked release 1.1 bench fails its ``random`` run with seed 7 on the
+  patched RTL and on both netlists. Its last background burst before the
+  COMMIT of frame 8 ends at ``clk`` edge 18334, 52 edges after the boundary,
+  where the bench allows 32. The bench budgets 90 edges for a burst that can
+  take about 160, and which burst comes last depends on the slave's timing.
+  Every access that the run made was answered correctly, and its other 10
+  runs pass. That bench stays locked, so the run stands open.
+- The glitch case and the ECO route items of release 1.3 are unchanged; the
+  stage counted 1,185 rerouted nets and sign-off 1,416.
 
 Contents
 --------

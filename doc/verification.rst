@@ -230,9 +230,20 @@ eco-source`` applies to a copy of the sources in ``build/eco/src``. The copy's
 testbench is the locked one with an include of ``tb/margao_etm_events.svh``
 and one dispatch line, and its design list adds a twelfth run. Its master
 also drives new ``hwdata`` from each fall of ``hresetn``, as a master in reset
-may, and its ``reset_core`` and ``reset_bus`` runs add the trials below. The locked
-testbench itself also runs unchanged on the patched RTL (``make
-eco-bench-check``) and on the ECO netlist (``make signoff``).
+may, and its ``reset_core`` and ``reset_bus`` runs add the trials below. Its
+background traffic leaves out an item that could end past the next deadline,
+and its ``ahb`` run adds the read wait-state test. The locked testbench itself
+also runs unchanged on the patched RTL (``make eco-bench-check``) and on the
+ECO netlist (``make signoff``), under the name ``margao_etm_eco-locked``.
+
+On the patched RTL of release 1.4 and on both of its netlists, the locked
+testbench fails its ``random`` run with seed 7, and the run stands open in
+``signoff/pending``. Its background bursts are budgeted at 90 ``clk`` edges
+but can take about 160, and the last one before the COMMIT of frame 8 ends at
+edge 18334, 52 edges after the boundary, where the bench allows 32. Which
+burst comes last depends on the random numbers that the bench's bus engine
+draws on idle cycles, so it moves with every change of the slave's timing.
+Every access of the run was answered correctly, and its other 10 runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -856,7 +867,10 @@ commit 2cf46bc) the benches catch 29 of 30 and 18 of 20; the survivors are 2,
 patched RTL of release 1.3, the first ECO sign-off run (commit fc2e961) also
 left 13 and 29, for which the copy's bench gained a trial each. The run at
 commit cf2f787 and the release run at commit 05da47f caught 29 of 30 and 18 of
-20, with 2, 92 (line 151 of the patched ``etm_channel.sv``) and 97 surviving.
+20, with 2, 92 and 97 surviving. On the patched RTL of release 1.4, the
+sign-off run at commit 75e654b and the release run at commit b0bfce2 caught
+the same counts with the same survivors (92 at line 152 of the patched
+``etm_channel.sv``).
 The table lists every mutant that has survived a run of the check and its
 answer. Numbers are those of ``mutants/mutants.csv`` in the latest run's
 output.

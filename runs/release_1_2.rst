@@ -221,7 +221,7 @@ database (commit b7678d4, before the views had been committed)::
   headers name the checkout's HEAD at that time (2ae7a7e), not the commits
   that built the database.
 
-.. figure:: 6_final_eco.png
+.. figure:: 6_final_eco_1_2.png
 
    The ninth run's ECO database (``make eco-image``, commit 8f77784; the
    fifth and seventh runs' had the same cells): the 393 new cells in green, beside the configuration and AHB logic (top), the shaper (left of

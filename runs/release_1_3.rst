@@ -96,7 +96,7 @@ the locked design list, exit 0), and the sign-off run printed::
 Its mutant check caught 29 of 30 and 18 of 20, and the survivors are 2, 92 and
 97. The 21 figures that it recorded were committed (05da47f), and
 ``--release`` on the same database at that commit printed SIGNOFF PASS
-(``runs/release.txt``).
+(``runs/release_1_3.txt``).
 
 .. list-table:: ECO sign-off figures, tenth run against the ninth (release 1.2)
    :header-rows: 1

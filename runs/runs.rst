@@ -273,7 +273,7 @@ cell means the stage that gives the figure was not reached.
      - 0 router markers, 0 deck markers
      - 51,015
      - 6,785.6
-     - ``release_1_3.rst``, ``release.txt``
+     - ``release_1_3.rst``, ``release_1_3.txt``
    * - release 1.3, ``make signoff`` from a clean checkout with an empty ``build/``
      - d34235c
      - base SIGNOFF PASS (29 passed); ECO SIGNOFF PASS (30 passed), figures as recorded
@@ -285,3 +285,14 @@ cell means the stage that gives the figure was not reached.
      - 51,015
      - 6,785.6
      - ``release_1_3.rst``
+   * - release 1.4 build, ECO eleventh run (writes confirmed, reads not), stages by ``make``, ``--record`` and ``--release``
+     - 59fdd03 (ECO stages), 75e654b (``--record``), b0bfce2 (release run)
+     - base stages of the release 1.3 build, unchanged; ECO SIGNOFF PASS (30 passed with ``--record``, 31 with ``--release``)
+     - 12.7
+     - 0
+     - 6.4
+     - 0
+     - 0 router markers, 0 deck markers
+     - 51,013
+     - 6,785.6
+     - ``release_1_4.rst``, ``release.txt``

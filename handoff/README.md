@@ -4,7 +4,7 @@ This folder holds the views of the `margao_etm` hard macro that chip
 integration needs. The views of release 1.1 are in `release_1_1/`, where
 `make handoff` copies the views that it builds from the routed database of
 `build/flow` (through `build/handoff`), and which the base sign-off
-configuration judges. The views of the release 1.3 ECO database are in this
+configuration judges. The views of the release 1.4 ECO database are in this
 folder itself: `make eco-handoff` builds them in `build/eco/handoff` from
 the ECO database of `build/eco/flow` and copies them here, and the ECO
 sign-off configuration judges them. How to place, clock, constrain and
