@@ -518,7 +518,9 @@ Setup slack at SS is +12.7 ps and hold slack at FF +6.4 ps. Power is 38.16
 mW, 11.09 mW of it in the SRAMs, with 3.57 mW of clock power and 0.617 mW of
 leakage. Register insertion is 295.5 ps with 51.7 ps of skew, and every goal
 is met. The ECO's sign-off caught 29 of 30 and 18 of 20 mutants, and ``make
-own-checks-eco`` passed. Its views are in ``handoff/``.
+own-checks-eco`` passed. ``make signoff THREADS=8`` in a clean checkout of
+commit b0bfce2 rebuilt both databases in 109 minutes and printed SIGNOFF PASS
+for both, with the same figures. Its views are in ``handoff/``.
 
 Open items:
 

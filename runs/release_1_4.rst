@@ -220,3 +220,22 @@ bench (21,003 cycles against 21,067), not with the design.
 
 (``runs/release.txt``). The open rows of ``margao_etm_eco-locked`` do not
 apply to this name.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` in a clean checkout of commit b0bfce2 with an empty
+``build/`` rebuilt both databases in 109 minutes (base stages about 41
+minutes, ECO stages about 17, beside the base's sign-off). It printed::
+
+   SIGNOFF PASS margao_etm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS margao_etm_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``make own-checks`` and ``make own-checks-eco`` ended with exit 0, and the
+locked bench on the ECO netlist ended with ``SIGNOFF PARTIAL
+margao_etm_eco-locked``, exit 0, its only open items being the seed 7 runs.
+The figures that both ``--record`` runs wrote equal the committed ones in
+``runs/signoff.csv``, and the own checks' reports differ from the committed
+ones only in the commit that they name. The ECO netlist's md5
+(3c329671f54b4a491555518eb93e0828) equals that of the eleventh run, and the
+route stage again counted 1,185 rerouted nets.

@@ -296,3 +296,14 @@ cell means the stage that gives the figure was not reached.
      - 51,013
      - 6,785.6
      - ``release_1_4.rst``, ``release.txt``
+   * - release 1.4, ``make signoff`` from a clean checkout with an empty ``build/``
+     - b0bfce2
+     - base SIGNOFF PASS (29 passed); ECO SIGNOFF PASS (30 passed), figures as recorded
+     - 12.7
+     - 0
+     - 6.4
+     - 0
+     - 0 router markers, 0 deck markers
+     - 51,013
+     - 6,785.6
+     - ``release_1_4.rst``
